@@ -1,0 +1,64 @@
+=====================================
+moosomin-svr Design Review Record
+=====================================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it
+and reported faults that they could show. A second reading of the plan
+against the requirements found four more cases (S1 to S4). Each finding is
+listed below with the fix that the specification carries and the test or
+run that covers it.
+
+2 Findings
+==========
+
+The findings of both readings are listed in the following table.
+
+====  ====================================================  ========  ==========================================  ==========================================
+ID    Failing case                                          Severity  Fix or reason for none                      Test or run
+====  ====================================================  ========  ==========================================  ==========================================
+R1    A plain gradient on u2² + u3² shrank rows 2 and 3     serious   Rotation update M + g·Ω·M with Ω            model tests of convergence from each axis
+      of M every cycle, to 0.80 to 0.95 of unit norm at               skew-symmetric, step normalized by power,   and at random (row norms), bench runs
+      CSPR 10 dB, and to a singular matrix from the                   64-cycle orthonormalization                 ``workload`` and ``track_axes``
+      carrier on S2.
+R2    A law built on u2 and u3 alone cannot tell the        serious   Flip of rows 1 and 3 decided from the       model tests from −S1 and (−0.3, 0.8, 0.5),
+      carrier from its antipode. From −S1 or                          spread of p against the spread of q         bench runs ``track_axes`` and
+      (−0.3, 0.8, 0.5) row 1 settled on the negative                  (S4 replaced the sign test of ū1)           ``track_oblique``
+      carrier and the field was mirrored.
+R3    South pins dropped straight from mirrored tiles       serious   Pin-order file with the same bit order in   floorplan check in CI: x order of the
+      put 384 pins on the wrong side of their lanes.                  every lane, western nets reversed in the    south pins of lanes 0, 7, 8 and 15
+                                                                      south strip
+R4    The loop budget was counted from L0 to the           serious   Counted from the pins to the first L2       loop-latency testbench at LANES = 16
+      coefficient register, so spending the spare                     product with new coefficients. The          and 12
+      cycles gave 33 to 34 against a limit of 32.                     specification's table gives 28 and 24.
+R5    A core reset cleared the bridge's core side while     serious   Request synchronizer, acknowledge and       bench run ``bridge_resets``: reset of
+      its acknowledge was in flight, so a history read                read-data registers outside the core        minimum length at every offset from 0 to
+      returned 0 and a write was acknowledged then lost.              reset, acknowledge follows the request      20 ns after reg_req
+R6    A synchronous reset does not reach a register        serious   The clock-gate wrapper ORs the domain's     bench case ``reset_mid`` (first decisions
+      behind a closed clock gate, so θ kept a stale value             reset into the enable                       after reset against the model), four-state
+      after a reset in a word_valid gap.                                                                          reset simulation
+R7    Inter-tile hold allowed 20 ps of clock offset,        serious   Side inputs closed for hold against a       flat timing at FF through the tile
+      while OCV and flat-versus-separate timing need                  neighbour 40 ps early at FF                 boundary pins, top sign-off hold at FF
+      about 25 ps more.
+R8    M held at 12 bits lost any step under half an LSB,    minor     Tracker state with 12 more fraction bits    model test with a drift of 0.05 LSB a
+      leaving up to 3.6° of misalignment.                                                                         cycle (residual under 0.5°)
+R9    At-speed capture was claimed in func mode, which      minor     Claim removed. The tester holds both        none beyond the two modes
+      does not time the reset bypass of test mode.                    resets still during capture.
+S1    Averaging the neighbours' phase errors is unstable    serious   Phase terms carry θ + e. Each lane          model test of lanes started at alternating
+      at any gain: with θ alternating ±3° along a half,               averages the differences of the three       phases (differences decay)
+      the mean error of an interior lane points away from             estimates from its own θ.
+      the common phase.
+S2    The sign of ū1 locks onto the signal when the         serious   Constant-modulus steering from              model tests with carrier weaker than and
+      carrier is not the stronger polarization, and                   (p − P)·u2 and (p − P)·u3, flip from the    equal to the signal, bench case
+      nothing steers M at equal powers.                               spread of p against q                       ``weak_carrier``
+S3    A 90° rotation about S1 gives valid 16QAM points      serious   Phase differences taken modulo 360°, so     model test with a 90° rotation and with
+      with zero error, so decisions stay rotated, and                 lanes of a half agree on one quadrant.      lanes started 90° apart, bench case
+      neighbouring lanes can settle 90° apart.                        QUADRANT register per half, set by          ``gaps`` (QUADRANT write)
+                                                                      firmware from FEC frame lock.
+S4    Partial sums carry no count, so gaps in rx_valid      serious   Tiles add zero for invalid words and a      model test with rx_valid every second
+      halve the averages, double r and corrupt decisions.             lane count on the inward bus. Means and     cycle and long gaps, bench case ``gaps``
+                                                                      steps are weighted by the count.
+====  ====================================================  ========  ==========================================  ==========================================

@@ -1,0 +1,557 @@
+==========================================================
+moosomin-svr Stokes-Vector Receiver: Design Specification
+==========================================================
+
+1 Design
+========
+
+moosomin-svr is the polarization demultiplexer and self-coherent carrier
+recovery of one receive channel. The transmitter sends an unmodulated
+carrier on one polarization and 16QAM on the other. The optical front end
+delivers one word of LANES symbols per cycle of ``clk_core``, each symbol as
+four Stokes components S0 to S3. Lane k holds symbol LANES·n + k of the
+channel, so neighbouring lanes carry neighbouring symbols in time. LANES is
+even and lies between 12 and 16. It is 16 in this implementation.
+
+Every lane tile (``svr_lane``) derotates its Stokes vector with a 3x3
+matrix M, rebuilds the signal field from the derotated terms scaled by a
+broadcast carrier reciprocal, removes the residual phase, slices 16QAM and
+adds its share of the tracking statistics to partial sums that travel from
+tile to tile towards the controller. The controller (the rest of
+``moosomin_svr``) adds the two halves' sums, steers M with a
+constant-modulus law every cycle, re-orthonormalizes M every 64 cycles,
+computes the reciprocal and sends the coefficients back out through the
+tiles. The block produces one 16-bit decision per lane per cycle and never
+stalls.
+
+The ports, the register map and every rule at a shared resource are given
+in *moosomin-svr Interface*. This document gives the function, the
+arithmetic and the timing from which the reference model and the RTL are
+written.
+
+1.1 Notation
+------------
+
+Numbers are two's complement where signed. ``round(x / 2^k)`` means
+round half up, that is ``floor((x + 2^(k-1)) / 2^k)``, applied to the exact
+integer x. ``sat_n(x)`` clamps x to the range of an n-bit signed number,
+and ``usat_n(x)`` to the range of an n-bit unsigned number. ``wrap_n(x)``
+keeps the low n bits of x and reads them as signed. An angle unit is
+360/1024 degrees.
+
+2 Signal model
+==============
+
+The front end delivers, for each symbol, S0 = |Ex|² + |Ey|²,
+S1 = |Ex|² − |Ey|², S2 = 2·Re(Ex·Ey*) and S3 = 2·Im(Ex·Ey*), scaled to
+8 bits, after an unknown rotation R of (S1, S2, S3) by the fibre. With the
+carrier of amplitude A on Ex and the 16QAM symbol s on Ey, the
+derotated vector u = M·R·(S1, S2, S3) equals (A² − |s|², 2A·Re s,
+−2A·Im s) when M = R⁻¹. The field is then s = (u2 − j·u3) / (2A), and
+the power term p = S0 + u1 equals 2A² for every symbol. The tracker
+drives M towards this state by making p constant over the symbols. That is
+the constant-modulus property of the carrier, and it holds whatever the
+ratio of carrier to signal power.
+
+A rotation of (S1, S2, S3) about S1 is a common phase of the field, which
+the lanes' phase loops remove. The constellation has a fourfold symmetry,
+so the phase loops settle modulo 90 degrees. The quadrant is set per half
+by the QUADRANT register (section 6.6).
+
+3 Formats
+=========
+
+The formats at the block's interfaces and between the units are listed
+below. Half units count half a Stokes LSB.
+
+===================  =====================  =====================================
+Quantity             Format                 Meaning
+===================  =====================  =====================================
+S0                   unsigned 8             Stokes LSB
+S1, S2, S3           signed 8               Stokes LSB
+M (bus)              signed 12, 10 frac     coefficient, 1.0 = 1024
+M (tracker state)    signed 24, 22 frac     1.0 = 2^22
+u1, u2, u3           signed 10              half units
+r                    unsigned 12, 8 frac    field units per half unit
+field I, Q           signed 10              a/64, where a is the 16QAM unit level
+cos, sin table       signed 10, 8 frac      1.0 = 256
+θ accumulator        unsigned 18            angle units in bits 17:8
+phase term           valid + unsigned 10    angle units
+Pm, Qm (bus)         unsigned 10            half units
+decision             16 bits                hard 3:0, soft I 9:4, soft Q 15:10
+===================  =====================  =====================================
+
+4 Lane tile
+===========
+
+4.1 Pipeline
+------------
+
+The tile's pipeline is listed below, one register stage per row. A sample
+is at the tile's pins in cycle t and in L0 from the edge that ends cycle t.
+Every stage carries the word's valid bit. L9 has no register of its own and
+updates θ.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+L0     sample input register
+L1     alignment register, where word_valid and word_mark join, and both
+       copies of the coefficient register (bus and multiplier copy)
+L2     nine rotation products
+L3     row sums, rounding to u1, u2, u3
+L4     field products and the tile's share of the tracking sums
+L5     field rounding to I and Q, partial-sum add into sum_out
+L6     phase rotation products with cos θ and sin θ from the table
+L7     rotation sums, slicer, decision register driving dec_data
+L8     phase error and phase term register driving both neighbours
+L9     average over the three phase terms and θ update
+=====  ==================================================================
+
+4.2 Coefficient feedthrough
+---------------------------
+
+coef_in is registered twice in parallel at every edge: once into the bus
+register that drives coef_out, and once into the multiplier copy that feeds
+the rotation products and the other units of the tile. Both copies load the
+same value in the same cycle, so the copy adds no cycle to the loop. The
+capture selector is the one field that changes on its way out (section 4.8).
+
+4.3 Rotation
+------------
+
+With (S1, S2, S3) from L1 and the coefficients m_ij of the multiplier copy,
+L2 registers the nine products m_ij·S_j (20 bits each). L3 forms
+
+    u_i = sat_10(round((m_i1·S1 + m_i2·S2 + m_i3·S3) / 2^9))
+
+so u is in half units.
+
+4.4 Field
+---------
+
+L4 registers the products u2·r and −(u3·r). L5 forms
+
+    I = sat_10(round(u2·r / 2^8)),   Q = sat_10(round(−(u3·r) / 2^8))
+
+With r at its settled value the 16QAM levels ±1 and ±3 fall at field
+values ±64 and ±192.
+
+4.5 Phase rotation and slicer
+-----------------------------
+
+The lookup angle is φ_L = (θ[17:8] + 256·q) mod 1024, with q the half's
+quadrant offset from the coefficient bus. The table index is
+idx = ((φ_L + 2) >> 2) mod 256, and the table holds
+c = round(256·cos(2π·idx/256)) and s = round(256·sin(2π·idx/256)) (rounded
+half up on the exact value). L6 registers I·c, Q·s, Q·c and I·s, and
+θ[17:8] as θu, the angle in use. L7 forms
+
+    zI = sat_10(round((I·c + Q·s) / 2^8)),   zQ = sat_10(round((Q·c − I·s) / 2^8))
+
+and slices each axis as follows.
+
+=============  =====  ==========
+Range          Level  Gray bits
+=============  =====  ==========
+z < −128       −3     00
+−128 ≤ z < 0   −1     01
+0 ≤ z < 128    +1     11
+z ≥ 128        +3     10
+=============  =====  ==========
+
+The decision register holds hard[1:0] from zI, hard[3:2] from zQ,
+soft I = sat_6(round(zI / 2^4)) in bits 9:4 and soft Q = sat_6(round(zQ /
+2^4)) in bits 15:10. dec_data is this register, in every cycle, valid or
+not. L7 also registers zI, zQ, the levels dI and dQ, and θu.
+
+4.6 Phase error and phase terms
+-------------------------------
+
+L8 forms the decision-directed error in angle units
+
+    x = zQ·dI − zI·dQ
+    e = sat_8(round(x·W / 2^8)),   W = 326, 65, 36 for dI² + dQ² = 2, 10, 18
+
+and registers the phase term φ = (θu + e) mod 1024 with the word's valid
+bit. The same register drives phase_to_outer and phase_to_inner. φ is the
+lane's own estimate of the carrier phase, not its error. Exchanging
+estimates rather than errors makes the differences between lanes decay:
+with errors alone, the three-lane mean of an alternating pattern points
+away from the common phase and no positive gain is stable.
+
+4.7 θ update (L9)
+-----------------
+
+Every cycle in which the tile's own L8 term is valid and the phase loop is
+enabled (phase_en on the bus), the tile updates θ from its own term and its
+neighbours' terms:
+
+    t_j = wrap_10(φ_j − θ[17:8])               for each valid term j
+    n   = number of valid terms (1 to 3)
+    a   = round((t_own + Σ t_neighbours)·K_n / 2^8),   K_1, K_2, K_3 = 256, 128, 85
+    θ  ← (θ + a·2^(7 − g)) mod 2^18
+
+g is the phase gain code from the bus (0 to 7), so the loop gain is
+2^−(g+1). The differences are taken modulo 360 degrees, so a lane that
+slips by 90 degrees against its neighbours is pulled back to them. The
+terms at the ends of each half are tied off invalid, so the window is
+truncated there. θ is reset to 0 and otherwise holds.
+
+4.8 Share and partial sums
+--------------------------
+
+From the L3 values, the tile's share at L4 is
+
+    p  = 2·S0 + u1,        q  = 2·S0 − u1
+    dp = p − Pm,           dq = q − Qm
+    g2 = sat_12(round(dp·u2 / 2^8)),   g3 = sat_12(round(dp·u3 / 2^8))
+    d  = sat_12(|dp| − |dq|)
+
+with Pm and Qm from the bus. For a valid word the share register holds
+count 1, S0, p, g2, g3 and d. For an invalid word every field is zero, so
+gaps in rx_valid contribute nothing and the controller knows how many lanes
+each sum holds. At L5 each field of sum_out is the sum of sum_in and the
+share, field by field with 16-bit wrap (the fields never overflow at
+LANES = 16). The outermost tile of a half receives zero.
+
+4.9 Capture tap
+---------------
+
+The capture field of sum_out carries one Stokes word with its valid and
+mark bits. A tile is selected when the bus carries a valid selector with a
+hop count of zero. A selected tile loads the capture field from its own L1
+word (data, word_valid and word_mark); any other tile passes sum_in's
+capture field on. On coef_out the hop count is one less and the selector is
+valid only if it was valid with a non-zero count, so a tile knows that it
+is selected without lane straps.
+
+4.10 Reset
+----------
+
+The tile registers rst_core_n once. That register clears θ and the valid
+bits of every stage. Data registers have no reset.
+
+5 Controller
+============
+
+5.1 Pipeline
+------------
+
+The controller's loop stages follow the inner tiles' sum_out registers.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+C0     input registers for both halves' sums
+C1     sums of the halves, lane count n (0 to LANES)
+C2     leaky means update, steering steps
+C3     twelve steering products
+C4     tracker state update (steering, orthonormalization, flip)
+C5     rounded coefficient output register driving both halves' coef_in
+=====  ==================================================================
+
+For 32 cycles after the core reset ends, C1 forces n and every sum to
+zero, because the tiles' sums are not yet flushed.
+
+5.2 Leaky means
+---------------
+
+The controller keeps three means per lane, each with 12 extra fraction
+bits: Pm_x (power term p), Zm_x (2·S0) and Dm_x (d). With the sum Σ over
+the contributing lanes, n from C1 and β the averaging code of the GAINS
+register, each mean X_x updates every cycle as
+
+    X_x ← X_x + round((Σ·2^12 − n·X_x) / 2^(4+β))
+
+so the step is weighted by the number of lanes that contributed and is zero
+when none did. Pm_x and Zm_x are clamped to [0, 2^22 − 1], Dm_x to a signed
+24-bit range. The broadcast values are Pm = usat_10(round(Pm_x / 2^12)) and
+Qm = usat_10(round((2·Zm_x − Pm_x) / 2^12)). At alignment Pm is four times
+the carrier power and Qm four times the signal power, both in Stokes LSB.
+
+5.3 Steering
+------------
+
+C1 sums G2 and G3 over both halves. They are the gradient of the variance
+of p with respect to rotations of row 1 of M towards rows 2 and 3. With
+e = ⌊log2 Pm⌋ + ⌊log2 Qm⌋ (log of 0 taken as 0) and the tracker gain code
+k from GAINS, C2 forms
+
+    σ  = 27 − e − k
+    φ2 = −sat_17(round(G2·2^σ)),   φ3 = −sat_17(round(G3·2^σ))
+
+in units of 2^−22 rad, where round applies only when σ < 0. The step
+normalization by the product of carrier and signal power makes the loop
+gain nearly independent of the input level. C3 registers, from the current
+bus coefficients m (12-bit),
+
+    ΔR1_c = φ2·m_2c + φ3·m_3c,   ΔR2_c = −φ2·m_1c,   ΔR3_c = −φ3·m_1c
+
+and C4 adds round(ΔR_ic / 2^10) to every state entry. This is M ← M + Ω·M
+with Ω skew-symmetric, so M stays a rotation to first order. The steering
+step is applied only while TRACK_EN is set, the tracker has settled (1,024
+cycles after the core reset) and no flip hold-off runs.
+
+5.4 Flip
+--------
+
+d compares the spread of p with the spread of q = S0 − u1, which is p
+after a turn of 180 degrees about row 2. When the carrier sits nearer the
+antipode of row 1, p spreads more than q and Dm turns positive. When
+Dm_x / 2^12 > Pm / 2^f, with f from GAINS, while the steering step is
+enabled, C4 negates rows 1 and 3 of the state (a turn of 180 degrees about
+row 2) and drops that cycle's other updates. In the same cycle Pm_x takes
+2·Zm_x − Pm_x and Dm_x takes −Dm_x, which are their values after the turn.
+A hold-off of 64 cycles follows, during which the means hold, no steering
+step is taken and no flip is decided, because the sums in flight were
+formed with the old matrix. FLIP_COUNT in STATUS counts flips.
+
+5.5 Orthonormalization
+----------------------
+
+The controller runs a frame of 64 cycles from the core reset. In frame
+cycle 0 it takes a snapshot B of the bus coefficients (12-bit) and of Pm
+and Qm. From B it computes, in 2^−20 units,
+
+    E_ij = sat_16(δ_ij·2^20 − Σ_c B_ic·B_jc)
+
+and then ΔO_ic = round((Σ_k E_ik·B_kc) / 2^9) in state units (2^−22),
+which is ΔM = ½·(I − M·Mᵀ)·M. In frame cycle 63 C4 adds ΔO to the state
+together with the steering step. Both apply in the same cycle. The
+products share one multiplier, and the schedule within the frame is free.
+
+5.6 Carrier reciprocal
+----------------------
+
+In the same frame, from the snapshot, the reciprocal is computed by Newton
+iteration for 1/√x on a normalized mantissa.
+
+    x = Pm·Qm                                  (unchanged r and y if x = 0)
+    k = ⌊log4 x⌋,   m = ⌊x·2^14 / 4^k⌋           (m in [1, 4), 14 fraction bits)
+    y ← 2^14 if k differs from the last frame's k (0.5, 15 fraction bits)
+    twice:  t = round(y·y / 2^15),  v = 3·2^15 − round(m·t / 2^14),
+            y = usat_16(round(y·v / 2^16))
+    r = usat_12(round(51811·y / 2^(15+k)))
+
+r and y take their new values in frame cycle 63. The constant 51811 makes
+r = 16/(A·a), which puts the 16QAM levels at ±64 and ±192 in the field.
+Starting from 0.5 keeps the iteration convergent for every m. After reset
+r = 256, y = 2^14 and the last k is 0.
+
+5.7 Tracker state and output
+----------------------------
+
+The state M_x is reset to the identity (2^22 on the diagonal). Every entry
+is saturated to signed 24 bits after each update. C5 registers
+m_ic = sat_12(round(M_x,ic / 2^12)) together with r, Pm, Qm and the
+settings of section 6 on each half's coefficient bus.
+
+6 Control and memories
+======================
+
+6.1 Broadcast and decision markers
+----------------------------------
+
+rx_valid and rx_mark are registered at the centre and drive word_valid and
+word_mark of every tile in the next cycle. For 16 cycles after the core
+reset ends, word_valid is held low, so that the coefficient bus and the
+tile pipelines are flushed before the first word counts. dec_valid and
+dec_mark are rx_valid and rx_mark (after that hold) delayed by eight
+registers, which is the latency from rx_stokes to dec_data.
+
+6.2 History
+-----------
+
+A free-running 10-bit cycle counter starts at the core reset. When it wraps
+and HISTORY_EN is set, the history engine writes
+{stamp, r, M} (bits 127:120, 119:108 and 107:0, with m11 in the lowest
+12 bits and m33 in the highest) at the write pointer and advances the
+pointer modulo 256. The stamp is bits 15:8 of the snapshot count, so it
+counts laps of the memory. Pointer and count are cleared by the core reset,
+and the RAM contents are kept.
+
+6.3 Capture
+-----------
+
+A write to CAPTURE with START set starts a capture of 1,024 consecutive
+valid Stokes words of the selected lane, unless a capture is running, in
+which case the write changes nothing in the engine. With SYNC_MARK set, the
+first word stored is the first one with word_mark set. Word w (0 to 1023)
+goes to RAM w[9], entry w[8:1], bits 31:0 for even w and 63:32 for odd w.
+The engine writes a pair once both words are in, so it writes a RAM at most
+every second cycle. BUSY clears and DONE sets after word 1023 is written.
+The core reset stops a capture and clears BUSY and DONE.
+
+6.4 SRAM arbitration
+--------------------
+
+Each macro has one port and returns read data in the cycle after the read.
+The wrapper holds that data until the next read. Engine writes have
+priority. A register read of a RAM is issued in the first cycle in which the
+engine does not write that RAM, which comes within two cycles.
+
+6.5 Register bridge
+-------------------
+
+The register port runs on clk_reg. The bridge carries each access into
+clk_core by a four-phase handshake: the register side holds address, data
+and direction in its own registers and raises a request, the core side
+synchronizes it, performs the access, then raises its acknowledge together
+with the read data. The register side synchronizes the acknowledge, pulses
+reg_ack for one cycle with reg_rdata, drops its request and waits for the
+acknowledge to fall before it accepts the next request.
+
+The core side's request synchronizer, acknowledge register and read-data
+register are outside the core reset. The acknowledge follows the
+synchronized request, so it clears from any start state. The core side
+starts no access while the core is in reset. A register write takes effect
+in the same edge that raises the acknowledge.
+
+6.6 Settings
+------------
+
+GAINS, FLIP, QUADRANT and CONTROL are held in the register file and sent on
+the coefficient bus where the tiles need them (phase gain, phase enable,
+quadrant). Their reset values make the block acquire from reset without
+any register access.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The two clocks are asynchronous to each other.
+
+=========  ========  ========  ========  ===============================
+Clock      Port      func      shift     Sinks
+=========  ========  ========  ========  ===============================
+clk_core   clk_core  1.0 ns    10 ns     tiles, controller, SRAMs
+clk_reg    clk_reg   5.0 ns    10 ns     register side of the bridge
+=========  ========  ========  ========  ===============================
+
+7.2 Resets
+----------
+
+Both resets are asynchronous and active low. Each is synchronized in its
+own domain by a two-stage synchronizer that asserts at once and releases
+on the second edge, and then acts as a synchronous reset. The core reset is
+registered once more at the top and once in each tile.
+
+A core reset clears the tiles, the controller, the register file and the
+engines. SRAM contents and the register side of the bridge are kept. An
+acknowledged transfer completes with its data from before the reset. A
+transfer that the core reset interrupts before its acknowledge is issued
+again after the reset, and a write acknowledged before a core reset is
+cleared by it. While the core is in reset, register accesses to the core
+wait, and BRIDGE_STATUS shows the state.
+
+A register reset clears the register side of the bridge and its
+acknowledge synchronizer. The configuration is kept. A transfer in flight
+is dropped on the register side. The core side finishes it and drops its
+acknowledge once the request falls.
+
+The minimum lengths are listed below. Each covers the two-stage
+synchronizer, the registered copies and the latch cycle of a clock gate,
+so every register that the reset clears sees it on at least one edge.
+
+=============  ================================
+Reset          Minimum low time
+=============  ================================
+rst_core_n     4 cycles of clk_core (4 ns)
+rst_reg_n      4 cycles of clk_reg (20 ns)
+=============  ================================
+
+The core reset acts at the following edges. rst_core_n going low clears
+both synchronizer stages at once. If it rises in cycle c (between edges c
+and c+1), the synchronizer's output releases after edge c+2, the top's
+reset register R releases after edge c+3 and each tile's after edge c+4.
+The controller and the centre's registers are cleared by R. A counter
+since_reset is held at zero while R is asserted and counts edges after
+that, saturating at 1,024. The following events count from it.
+
+==========================  ==================================================
+Condition                   Effect
+==========================  ==================================================
+since_reset < 16            rx_valid is not taken into the broadcast register
+since_reset < 32            C1 forces n and every sum to zero
+since_reset = 1024          SETTLED, steering and flips may act
+==========================  ==================================================
+
+The 64-cycle frame counter and the 10-bit history counter are cleared by R
+and count every cycle after it.
+
+While a domain is in reset, no port of that domain accepts a transfer.
+rx_stokes words in that time and in the 16 cycles after it are not valid.
+
+7.3 Modes
+---------
+
+The modes are held by two ports.
+
+======  =======  =========  ======================================
+Mode    scan_en  test_mode  Notes
+======  =======  =========  ======================================
+func    0        0          functional operation
+shift   1        1          both clocks at 100 MHz, clock gates open
+======  =======  =========  ======================================
+
+Scan is full scan with muxed scan flops. Chains never mix the two domains.
+Each tile has four chains from its outer to its inner edge. The block has 11
+chains: four per half through the tiles, two in the controller's clk_core
+logic and one in its clk_reg logic. Clock gates are ICG cells behind a
+wrapper, with their test enable on scan_en, and the wrapper ORs its
+domain's synchronous reset into the enable, so a reset reaches every
+register behind a closed gate. In test mode the reset synchronizers are
+bypassed, so the tester controls both resets, and the tester holds both
+resets still during capture.
+
+8 Tracking loop budget
+======================
+
+The loop is counted from the cycle in which lane 0's sample is at the
+tile's pins to the edge that registers lane 0's first rotation product
+made with the updated coefficients. The limit is 32 cycles.
+
+==========================================================  =======  =======
+Segment                                                     16       12
+==========================================================  =======  =======
+sample at the pins to the outermost sum_out (L0 to L5)      6        6
+inward hops                                                 7        5
+controller input register (C0)                              1        1
+halves, steps, products, state, output register (C1 to C5)  5        5
+coefficient registers outward                               8        6
+first rotation product with the new coefficients (L2)       1        1
+total                                                       28       24
+==========================================================  =======  =======
+
+Four cycles of the spare budget remain at LANES = 16.
+
+9 Floorplan and clocking
+========================
+
+The block is a long rectangle with the tiles in one row along the south
+edge, LANES/2 on each side of the controller, lane 0 at the west end. The
+western tiles are mirrored about the vertical axis, so every tile's inner
+edge faces the controller. The history RAM stands upright in the east half
+of the controller region and the capture pair in the west half, with their
+pin edges facing the logic column between them. The register port and the
+clocks enter at the north edge over that column. South pins follow the
+pin-order file, with the same bit order in every lane. The nets of each
+mirrored lane are reversed in the south strip.
+
+The budgets below are shared between the tile and the top.
+
+================  ============  ============  ==========
+Item              Tile          Top           Block
+================  ============  ============  ==========
+insertion delay   350 ps        245 ps        595 ps
+skew              80 ps         20 ps at pins 100 ps
+static IR drop    1.0 %         2.0 %         3.0 %
+SLVT cells        28 %          28 %
+================  ============  ============  ==========
+
+A hop between tiles is timed register to register. The tile's side inputs
+are closed for hold against a neighbour whose clock is 40 ps early at the
+fast corner.
