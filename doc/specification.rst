@@ -39,6 +39,13 @@ and ``usat_n(x)`` to the range of an n-bit unsigned number. ``wrap_n(x)``
 keeps the low n bits of x and reads them as signed. An angle unit is
 360/1024 degrees.
 
+Every register loads at a rising edge of ``clk_core``. Cycle c is the
+interval between edge c and edge c+1. Unless a rule says otherwise, a
+register loads at an edge from the values that the registers hold in the
+cycle before that edge, and a condition such as since_reset < 16 is read in
+that cycle. Products and sums are exact, and only the stated roundings,
+saturations and wraps apply.
+
 2 Signal model
 ==============
 
@@ -108,6 +115,13 @@ L8     phase error and phase term register driving both neighbours
 L9     average over the three phase terms and θ update
 =====  ==================================================================
 
+A word driven in cycle c is in L0 after edge c+1 and its decision is in
+L7 after edge c+8. Every stage that uses a bus field (coefficients, r, Pm,
+Qm, quadrant, phase gain, phase enable or selector) reads it from the
+multiplier copy as it stands in the cycle of that stage's computation, so
+the stages of one word see different bus values while the bus changes.
+Invalid words run through the same stages with the current θ and bus.
+
 4.2 Coefficient feedthrough
 ---------------------------
 
@@ -165,6 +179,11 @@ soft I = sat_6(round(zI / 2^4)) in bits 9:4 and soft Q = sat_6(round(zQ /
 2^4)) in bits 15:10. dec_data is this register, in every cycle, valid or
 not. L7 also registers zI, zQ, the levels dI and dQ, and θu.
 
+The Gray bits are given MSB first, so hard[1] (hard[3]) is 1 for a
+positive level and hard[0] (hard[2]) is 1 for a level of magnitude 1. No
+table entry lies within 5·10^−4 of a rounding boundary, so any exact
+evaluation of the table gives the same values.
+
 4.6 Phase error and phase terms
 -------------------------------
 
@@ -187,16 +206,28 @@ Every cycle in which the tile's own L8 term is valid and the phase loop is
 enabled (phase_en on the bus), the tile updates θ from its own term and its
 neighbours' terms:
 
-    t_j = wrap_10(φ_j − θ[17:8])               for each valid term j
+    ρ   = φ_inner if the inner neighbour's term is valid, else φ_own
+    φ'_j = (ρ + wrap_8(φ_j − ρ)) mod 1024      for each valid term j
+    t_j = wrap_10(φ'_j − θ[17:8])
     n   = number of valid terms (1 to 3)
     a   = round((t_own + Σ t_neighbours)·K_n / 2^8),   K_1, K_2, K_3 = 256, 128, 85
     θ  ← (θ + a·2^(7 − g)) mod 2^18
 
 g is the phase gain code from the bus (0 to 7), so the loop gain is
-2^−(g+1). The differences are taken modulo 360 degrees, so a lane that
-slips by 90 degrees against its neighbours is pulled back to them. The
-terms at the ends of each half are tied off invalid, so the window is
-truncated there. θ is reset to 0 and otherwise holds.
+2^−(g+1). The differences t_j use θ as it stands before the edge, not the
+θu that the terms were formed with.
+
+Each term is first moved by a multiple of 90 degrees into the quadrant of
+the reference ρ, so every lane takes the quadrant of its inner neighbour
+and the quadrant of a half is that of its innermost lane, which has no
+inner term and keeps its own. The differences t_j are then taken modulo
+360 degrees, so a lane that slips by 90 degrees against its inner
+neighbour is pulled back to it. Without the alignment, a half whose lanes
+split into two groups 90 degrees apart settles into a stable twist, in
+which the lanes between the groups decide with phase errors of about 30
+degrees and no error drives them out. The terms at the ends of each half
+are tied off invalid, so the window is truncated there. θ is reset to 0
+and otherwise holds.
 
 4.8 Share and partial sums
 --------------------------
@@ -213,7 +244,8 @@ count 1, S0, p, g2, g3 and d. For an invalid word every field is zero, so
 gaps in rx_valid contribute nothing and the controller knows how many lanes
 each sum holds. At L5 each field of sum_out is the sum of sum_in and the
 share, field by field with 16-bit wrap (the fields never overflow at
-LANES = 16). The outermost tile of a half receives zero.
+LANES = 16). The outermost tile of a half receives zero. The count n wraps
+at 4 bits and s0 is read unsigned.
 
 4.9 Capture tap
 ---------------
@@ -224,13 +256,19 @@ hop count of zero. A selected tile loads the capture field from its own L1
 word (data, word_valid and word_mark); any other tile passes sum_in's
 capture field on. On coef_out the hop count is one less and the selector is
 valid only if it was valid with a non-zero count, so a tile knows that it
-is selected without lane straps.
+is selected without lane straps. The hop count of an invalid selector has
+no meaning.
 
 4.10 Reset
 ----------
 
 The tile registers rst_core_n once. That register clears θ and the valid
 bits of every stage. Data registers have no reset.
+
+The tile's register loads R at every edge. At every edge before which it is
+asserted, θ and every valid bit (L1 to L8, with the phase terms) are
+cleared, while the data registers, both coefficient copies and sum_out load
+as in operation.
 
 5 Controller
 ============
@@ -252,7 +290,9 @@ C5     rounded coefficient output register driving both halves' coef_in
 =====  ==================================================================
 
 For 32 cycles after the core reset ends, C1 forces n and every sum to
-zero, because the tiles' sums are not yet flushed.
+zero, because the tiles' sums are not yet flushed. C1 loads zero at every
+edge before which since_reset < 32. Otherwise it adds the halves' fields
+exactly, with n from 0 to LANES.
 
 5.2 Leaky means
 ---------------
@@ -269,6 +309,10 @@ when none did. Pm_x and Zm_x are clamped to [0, 2^22 − 1], Dm_x to a signed
 24-bit range. The broadcast values are Pm = usat_10(round(Pm_x / 2^12)) and
 Qm = usat_10(round((2·Zm_x − Pm_x) / 2^12)). At alignment Pm is four times
 the carrier power and Qm four times the signal power, both in Stokes LSB.
+
+The exponent of section 5.3, the flip test of section 5.4 and C5 use Pm and
+Qm computed from the mean registers as they stand in the cycle before the
+edge. The clamps apply after the update. The means are cleared by R.
 
 5.3 Steering
 ------------
@@ -293,6 +337,11 @@ with Ω skew-symmetric, so M stays a rotation to first order. The steering
 step is applied only while TRACK_EN is set, the tracker has settled (1,024
 cycles after the core reset) and no flip hold-off runs.
 
+φ2 and φ3 lie in [−65535, 65536], which takes 18 bits. C3 multiplies the
+steps that C2 holds with the coefficients that C5 holds, and C4 adds the
+result of C3 one edge later. The enable is read at the C4 edge: TRACK_EN
+from the register file, since_reset = 1024 and a hold-off count of zero.
+
 5.4 Flip
 --------
 
@@ -306,6 +355,12 @@ row 2) and drops that cycle's other updates. In the same cycle Pm_x takes
 A hold-off of 64 cycles follows, during which the means hold, no steering
 step is taken and no flip is decided, because the sums in flight were
 formed with the old matrix. FLIP_COUNT in STATUS counts flips.
+
+The test is exact, Dm_x·2^f > Pm·2^12, and is read at the C4 edge with the
+enable of section 5.3. At the flip edge Pm_x is clamped as in section 5.2,
+Zm_x holds, and neither the steering step nor ΔO is applied, while r still
+updates if the edge ends frame cycle 63. The hold-off covers the 64 edges
+after the flip edge. FLIP_COUNT wraps at 256.
 
 5.5 Orthonormalization
 ----------------------
@@ -321,23 +376,46 @@ which is ΔM = ½·(I − M·Mᵀ)·M. In frame cycle 63 C4 adds ΔO to the stat
 together with the steering step. Both apply in the same cycle. The
 products share one multiplier, and the schedule within the frame is free.
 
+Frame cycle j is the cycle in which the count of edges since the release of
+R is j modulo 64, so frame cycle 0 is the first cycle after R releases. The
+snapshot is loaded at the edge that ends frame cycle 0, from C5's
+coefficients, Pm and Qm. ΔO and the new r take effect at the edge that ends
+frame cycle 63.
+
 5.6 Carrier reciprocal
 ----------------------
 
 In the same frame, from the snapshot, the reciprocal is computed by Newton
 iteration for 1/√x on a normalized mantissa.
 
-    x = Pm·Qm                                  (unchanged r and y if x = 0)
+    x = Pm·Qm                                  (unchanged r if x = 0)
     k = ⌊log4 x⌋,   m = ⌊x·2^14 / 4^k⌋           (m in [1, 4), 14 fraction bits)
-    y ← 2^14 if k differs from the last frame's k (0.5, 15 fraction bits)
+    y = Y(m[15:12])                            (seed, 15 fraction bits)
     twice:  t = round(y·y / 2^15),  v = 3·2^15 − round(m·t / 2^14),
             y = usat_16(round(y·v / 2^16))
     r = usat_12(round(51811·y / 2^(15+k)))
 
-r and y take their new values in frame cycle 63. The constant 51811 makes
+r takes its new value in frame cycle 63. The constant 51811 makes
 r = 16/(A·a), which puts the 16QAM levels at ±64 and ±192 in the field.
-Starting from 0.5 keeps the iteration convergent for every m. After reset
-r = 256, y = 2^14 and the last k is 0.
+After reset r = 256.
+
+For m[15:12] = i, the seed Y(i)/2^15 lies within 6% of 1/√m over the
+interval of m that i selects, with m read as a number in [1, 4). The two
+iterations then end within 2 LSB of 2^15/√m for every m, and r depends on
+the frame's snapshot alone. The seeds are listed below.
+
+====  =======  ====  =======  ====  =======  ====  =======
+i     Y(i)     i     Y(i)     i     Y(i)     i     Y(i)
+====  =======  ====  =======  ====  =======  ====  =======
+4     30942    7     23944    10    20231    13    17840
+5     27974    8     22488    11    19330    14    17213
+6     25724    9     21270    12    18540    15    16648
+====  =======  ====  =======  ====  =======  ====  =======
+
+Y(i) is round(2^16·a·b / (a + b)) with a = (i/4)^−½ and b = ((i+1)/4)^−½.
+A seed of 0.5 that restarts whenever k changes is not used, because a
+product Pm·Qm that dithers across a power of four then leaves r up to 13%
+low in every second frame.
 
 5.7 Tracker state and output
 ----------------------------
@@ -346,6 +424,10 @@ The state M_x is reset to the identity (2^22 on the diagonal). Every entry
 is saturated to signed 24 bits after each update. C5 registers
 m_ic = sat_12(round(M_x,ic / 2^12)) together with r, Pm, Qm and the
 settings of section 6 on each half's coefficient bus.
+
+R clears C5 to the identity, r = 256, Pm = Qm = 0, the reset values of the
+settings and an invalid selector, which are the values it loads from the
+reset state. COEF_11 to COEF_33, RECIPROCAL and MEANS read C5.
 
 6 Control and memories
 ======================
@@ -360,6 +442,10 @@ tile pipelines are flushed before the first word counts. dec_valid and
 dec_mark are rx_valid and rx_mark (after that hold) delayed by eight
 registers, which is the latency from rx_stokes to dec_data.
 
+word_mark is held low together with word_valid, and rx_mark is not
+qualified by rx_valid. The broadcast registers and the seven registers
+after them are cleared by R.
+
 6.2 History
 -----------
 
@@ -370,6 +456,13 @@ and HISTORY_EN is set, the history engine writes
 pointer modulo 256. The stamp is bits 15:8 of the snapshot count, so it
 counts laps of the memory. Pointer and count are cleared by the core reset,
 and the RAM contents are kept.
+
+The counter reads the count of edges since the release of R modulo 1024, so
+it wraps at the edge that ends its cycle 1023, which is also the end of a
+frame. The entry written at that edge takes r and M from C5 as they stand
+before the edge. The snapshot count has 16 bits. The entry index is its low
+8 bits before the increment, the stamp its high 8 bits before the
+increment, and the history pointer in STATUS is its low 8 bits.
 
 6.3 Capture
 -----------
@@ -382,6 +475,14 @@ goes to RAM w[9], entry w[8:1], bits 31:0 for even w and 63:32 for odd w.
 The engine writes a pair once both words are in, so it writes a RAM at most
 every second cycle. BUSY clears and DONE sets after word 1023 is written.
 The core reset stops a capture and clears BUSY and DONE.
+
+A write with START sets BUSY and clears DONE at the edge of the write, and
+C5 drives the selector from the next cycle. While BUSY is set the engine
+takes, at every edge, the capture field that C0 holds from the half with
+the selected lane. A word counts when its valid bit is set and, with
+SYNC_MARK, once a word with both valid and mark set has been seen. A write
+to CAPTURE without START sets LANE and SYNC_MARK, and a write while BUSY is
+set changes no field.
 
 6.4 SRAM arbitration
 --------------------
@@ -481,6 +582,12 @@ since_reset = 1024          SETTLED, steering and flips may act
 
 The 64-cycle frame counter and the 10-bit history counter are cleared by R
 and count every cycle after it.
+
+Counted in cycles at the ports, with rst_core_n high from cycle c after a
+low time, R is asserted in cycles c+2 and earlier, the tiles' reset register
+in cycles c+3 and earlier, and since_reset reads j in cycle c+3+j. The first
+rx_valid that is taken is the one driven in cycle c+19, and SETTLED reads 1
+from cycle c+1027. rst_core_n low in cycle c asserts R from cycle c+1.
 
 While a domain is in reset, no port of that domain accepts a transfer.
 rx_stokes words in that time and in the 16 cycles after it are not valid.
