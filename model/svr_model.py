@@ -357,7 +357,7 @@ class SvrModel:
         if address == ADDRESS_CONTROL:
             registers.control = data & 0x7
         elif address == ADDRESS_GAINS:
-            registers.gains = data & 0x3777
+            registers.gains = data & 0x377F
         elif address == ADDRESS_QUADRANT:
             registers.quadrant = data & 0xF
         elif address == ADDRESS_CAPTURE and not self.capture_busy:
@@ -623,7 +623,7 @@ class SvrModel:
         # C4 tracker state
         state = self.state
         if flip:
-            next_state = tuple(-state[i] if i < 3 or i >= 6 else state[i] for i in range(9))
+            next_state = tuple(sat(-state[i], 24) if i < 3 or i >= 6 else state[i] for i in range(9))
             next_hold_off = HOLD_OFF_CYCLES
             self.flip_count = (self.flip_count + 1) & 255
         else:

@@ -156,7 +156,7 @@ def test_register_file_reset_values_and_masks():
     model.schedule_write(edge, ADDRESS_QUADRANT, 0xFFFF_FFFF)
     for _ in range(4):
         model.step(1, 0, 0, QUIET)
-    assert model.read_register(ADDRESS_GAINS) == 0x3777
+    assert model.read_register(ADDRESS_GAINS) == 0x377F
     assert model.read_register(ADDRESS_QUADRANT) == 0xF
     assert model.read_register(ADDRESS_ID) == 0x5356_0010
     for c in range(8):
