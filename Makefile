@@ -1,0 +1,202 @@
+# ============================================================================
+# Makefile  Implementation stages of the lane tile and the block
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS   ?= 4
+
+PYTHON   ?= python3
+OPENROAD ?= openroad
+YOSYS    ?= yosys
+KLAYOUT  ?= klayout
+SIGNOFF  ?= signoff
+
+STAMP := $(PYTHON) flow/common/stamp.py
+
+# A tool's output goes to a log; on a failure the end of the log is shown
+run = $(2) > $(1) 2>&1 || { tail -n 40 $(1); echo "failed: $(1)"; exit 1; }
+
+.PHONY: all help FORCE
+all: lane
+
+help:
+	@echo "lane             tile from synthesis through detailed placement, with checks"
+	@echo "lane-synth       yosys netlist $(LANE_BUILD)/synth.v and cell count"
+	@echo "lane-floorplan   outline, rows, taps, pins and scan flops"
+	@echo "lane-pdn         power grid M1 to M6"
+	@echo "lane-gpl         global placement, scan chains and the placement checks"
+	@echo "lane-place       repair, detailed placement and placed timing at SS"
+	@echo "lane-check       floorplan and scan targets on the placed tile"
+	@echo "lane-views       abstract LEF and Liberty per corner from the placed tile"
+	@echo "lane-early       signoff --early on the placed tile"
+	@echo "lane-image       layout picture of the placed tile"
+
+FORCE:
+
+# ============================================================================
+# Lane tile
+# ============================================================================
+
+LANE       := svr_lane
+LANE_BUILD ?= build/$(LANE)
+LANE_LOGS  := $(LANE_BUILD)/logs
+export LANE_REPORTS := $(LANE_BUILD)/reports
+LANE_JSON  := designs/$(LANE).json
+
+# Sources, from the design description once it exists
+LANE_RTL := $(if $(wildcard $(LANE_JSON)),\
+  $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_JSON)),\
+  $(sort $(wildcard rtl/svr_lane*.sv)) rtl/svr_clock_gate.sv)
+
+# Constraints: the flow's, and the views' without input drivers
+export LANE_FLOW_SDC := constraints/svr_lane_func.sdc constraints/svr_lane_drive.sdc constraints/svr_lane_io.sdc
+export LANE_VIEW_SDC := constraints/svr_lane_func.sdc constraints/svr_lane_io.sdc
+
+# Supply straps as offset, width, spacing and pitch in um, read by both the
+# grid and the pin plan, which keeps signal pins clear of them
+export LANE_M5_STRAPS := 0.300 0.120 0.072 5.400
+export LANE_M6_STRAPS := 0.513 0.288 0.096 5.400
+
+# ABC script for logic mapping. The flow's area script maps with ABC's
+# delay-driven map command, and on this tile it came out faster and smaller
+# than the speed script.
+LANE_ABC_SCRIPT ?= abc_area
+
+LANE_KIT := flow/common/kit.tcl flow/common/checks.tcl
+LANE_PLACE_SCRIPTS := $(LANE_KIT) flow/common/parasitics.tcl flow/lane/constraints.tcl \
+  flow/lane/layers.tcl $(LANE_FLOW_SDC)
+LANE_CORNERS := ss tt ff
+
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-views lane-early \
+  lane-image clean-lane
+
+lane: lane-place lane-check
+lane-synth: $(LANE_BUILD)/synth.v
+lane-floorplan: $(LANE_BUILD)/floorplan.odb
+lane-pdn: $(LANE_BUILD)/pdn.odb
+lane-gpl: $(LANE_BUILD)/scan.odb
+lane-place: $(LANE_BUILD)/place.odb
+lane-views: $(LANE_BUILD)/views/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/$(LANE)_$(corner).lib)
+lane-image: $(LANE_REPORTS)/place.png
+
+$(LANE_BUILD) $(LANE_LOGS) $(LANE_REPORTS) $(LANE_BUILD)/views:
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/synth.stamp: FORCE | $(LANE_BUILD)
+	$(STAMP) $@ $(LANE_RTL) flow/common/synth.tcl --setting "$(LANE_RTL) $(LANE_ABC_SCRIPT)"
+
+$(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.stamp | $(LANE_LOGS) $(LANE_REPORTS)
+	$(call run,$(LANE_LOGS)/synth.log,SYNTH_TOP=$(LANE) SYNTH_FILES="$(LANE_RTL)" SYNTH_PERIOD_PS=1000 SYNTH_ABC_SCRIPT=$(LANE_ABC_SCRIPT) \
+	  SYNTH_NETLIST=$@ SYNTH_REPORTS=$(LANE_REPORTS) $(YOSYS) -c flow/common/synth.tcl)
+	$(PYTHON) flow/common/cell_report.py $@ --top $(LANE) --out $(LANE_REPORTS)/synth_cells.txt \
+	  --lef $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, taps, pins and scan flops
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/floorplan.stamp: $(LANE_BUILD)/synth.v FORCE
+	$(STAMP) $@ $< $(LANE_KIT) flow/common/lefs.tcl flow/lane/floorplan.tcl flow/lane/pins.py \
+	  flow/lane/scan_swap.py --setting "$(LANE_M5_STRAPS) $(LANE_M6_STRAPS)"
+
+$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/floorplan.stamp | $(LANE_LOGS)
+	$(call run,$(LANE_LOGS)/floorplan.log,LANE_NETLIST=$(LANE_BUILD)/synth.v LANE_DB_OUT=$(LANE_BUILD)/outline.odb \
+	  $(OPENROAD) -no_splash -exit flow/lane/floorplan.tcl)
+	$(call run,$(LANE_LOGS)/pins.log,$(OPENROAD) -python -exit flow/lane/pins.py \
+	  $(LANE_BUILD)/outline.odb $(LANE_BUILD)/pins.odb)
+	$(call run,$(LANE_LOGS)/scan_swap.log,$(OPENROAD) -python -exit flow/lane/scan_swap.py \
+	  $(LANE_BUILD)/pins.odb $@)
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/pdn.stamp: $(LANE_BUILD)/floorplan.odb FORCE
+	$(STAMP) $@ $< $(LANE_KIT) flow/lane/pdn.tcl --setting "$(LANE_M5_STRAPS) $(LANE_M6_STRAPS)"
+
+$(LANE_BUILD)/pdn.odb: $(LANE_BUILD)/pdn.stamp
+	$(call run,$(LANE_LOGS)/pdn.log,LANE_DB_IN=$(LANE_BUILD)/floorplan.odb LANE_DB_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/lane/pdn.tcl)
+
+# ----------------------------------------------------------------------------
+# Global placement, scan chains and the checks that stop the flow here
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/global_place.stamp: $(LANE_BUILD)/pdn.odb FORCE
+	$(STAMP) $@ $< $(LANE_PLACE_SCRIPTS) flow/lane/global_place.tcl
+
+$(LANE_BUILD)/global_place.odb: $(LANE_BUILD)/global_place.stamp
+	$(call run,$(LANE_LOGS)/global_place.log,LANE_DB_IN=$(LANE_BUILD)/pdn.odb LANE_DB_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/lane/global_place.tcl)
+
+$(LANE_BUILD)/scan.stamp: $(LANE_BUILD)/global_place.odb FORCE
+	$(STAMP) $@ $< $(LANE_PLACE_SCRIPTS) flow/lane/scan_stitch.py flow/lane/check_global_place.tcl
+
+$(LANE_BUILD)/scan.odb: $(LANE_BUILD)/scan.stamp
+	$(call run,$(LANE_LOGS)/scan_stitch.log,$(OPENROAD) -python -exit flow/lane/scan_stitch.py \
+	  $(LANE_BUILD)/global_place.odb $@)
+	$(call run,$(LANE_LOGS)/check_global_place.log,LANE_DB_IN=$@ \
+	  $(OPENROAD) -no_splash -exit flow/lane/check_global_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Repair, detailed placement and placed timing
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/place.stamp: $(LANE_BUILD)/scan.odb FORCE
+	$(STAMP) $@ $< $(LANE_PLACE_SCRIPTS) flow/lane/place.tcl
+
+$(LANE_BUILD)/place.odb: $(LANE_BUILD)/place.stamp | $(LANE_REPORTS)
+	$(call run,$(LANE_LOGS)/place.log,LANE_DB_IN=$(LANE_BUILD)/scan.odb LANE_DB_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/lane/place.tcl)
+	@cat $(LANE_REPORTS)/place_summary.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+lane-check: $(LANE_BUILD)/place.odb | $(LANE_LOGS)
+	$(OPENROAD) -python -exit flow/checks/lane_targets.py $< 2>&1 | tee $(LANE_LOGS)/lane_targets.log
+
+# ----------------------------------------------------------------------------
+# Views for the top before the tile is routed
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/views/$(LANE).lef: $(LANE_BUILD)/place.odb flow/lane/abstract.tcl | $(LANE_BUILD)/views
+	$(call run,$(LANE_LOGS)/abstract.log,LANE_DB_IN=$< LANE_VIEW_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/lane/abstract.tcl)
+
+$(LANE_BUILD)/views/$(LANE)_%.lib: $(LANE_BUILD)/place.odb flow/lane/timing_model.tcl $(LANE_VIEW_SDC) \
+    | $(LANE_BUILD)/views
+	$(call run,$(LANE_LOGS)/timing_model_$*.log,CORNERS=$* LANE_DB_IN=$< LANE_VIEW_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/lane/timing_model.tcl)
+
+# ----------------------------------------------------------------------------
+# Early sign-off and picture
+# ----------------------------------------------------------------------------
+
+lane-early: $(LANE_BUILD)/place.odb
+	$(SIGNOFF) run signoff/$(LANE).toml --early $< --out build/signoff/$(LANE).early -j $(THREADS)
+
+$(LANE_REPORTS)/place.png: $(LANE_BUILD)/place.odb flow/lane/layout_image.py
+	$(call run,$(LANE_LOGS)/write_def.log,LANE_DB_IN=$< LANE_DEF=$(LANE_BUILD)/place.def \
+	  $(OPENROAD) -no_splash -exit flow/common/write_def.tcl)
+	$(call run,$(LANE_LOGS)/layout_image.log,DEF=$(LANE_BUILD)/place.def PNG=$@ \
+	  $(KLAYOUT) -zz -r flow/lane/layout_image.py)
+
+clean-lane:
+	rm -rf $(LANE_BUILD)
+
+# ============================================================================
+# Block
+# ============================================================================
+
+-include flow/top.mk

@@ -1,0 +1,78 @@
+# ============================================================================
+# svr_lane.toml  Sign-off configuration of the lane tile
+# ============================================================================
+
+include = "signoff/svr_lane.limits.toml"
+design  = "designs/svr_lane.json"
+
+[files]
+synth = "build/svr_lane/synth.v"
+odb   = "build/svr_lane/final.odb"
+gds   = "build/svr_lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/svr_lane_func.sdc", "constraints/svr_lane_drive.sdc", "constraints/svr_lane_io.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/svr_lane_shift.sdc", "constraints/svr_lane_drive.sdc", "constraints/svr_lane_io.sdc"]
+
+# Port budgets, as the constraints derive them
+[[timing.port]]
+name   = "*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "rx_stokes*"
+input_ns = [0.015, 0.46]
+
+[[timing.port]]
+name      = "dec_data*"
+output_ns = [0.0, 0.56]
+load_ff   = 10
+
+[[timing.port]]
+name     = ["rst_core_n", "word_valid", "word_mark", "scan_en"]
+input_ns = [-0.01, 0.35]
+
+[[timing.port]]
+name     = ["sum_in*", "coef_in*", "phase_from_outer*", "phase_from_inner*", "scan_in*"]
+input_ns = [-0.02, 0.17]
+
+[[timing.port]]
+name      = ["sum_out*", "coef_out*", "phase_to_outer*", "phase_to_inner*", "scan_out*"]
+output_ns = [-0.02, 0.83]
+load_ff   = 3
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the flops at the floorplan and are chained by location after global placement, and the RTL ties scan_out low"
+
+# Corners
+[[corner]]
+name = "SS"
+role = "slow"
+rc   = "max"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rc   = "nom"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rc   = "min"
+
+# Floorplan and scan target check
+[[fault]]
+name    = "moved_side_pin"
+build   = "openroad -python -exit flow/checks/move_pin.py build/svr_lane/place.odb"
+command = "openroad -python -exit flow/checks/lane_targets.py build/svr_lane/place.odb"
+says    = "unmatched: sum_in[5]"
+needs   = ["build/svr_lane/place.odb"]
