@@ -67,7 +67,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 15,
   "plusargs": [
    "+test=registers",
    "+test=bridge",

@@ -42,8 +42,9 @@ controller's clk_core logic and chain 10 through its clk_reg logic.
 ==================
 
 rx_stokes, rx_valid and rx_mark are sampled at every rising edge of
-clk_core. The decision for the word sampled at edge t leaves on dec_data
-after edge t + 8, with its dec_valid and dec_mark. The block never stalls.
+clk_core. The decision for the word that is on the pins in cycle c, and is
+sampled at the edge that ends it, leaves on dec_data after edge c + 8,
+seven edges after the sampling edge, with its dec_valid and dec_mark. The block never stalls.
 Words with rx_valid low are processed and their decisions appear with
 dec_valid low. They add nothing to the tracking statistics. For 16 cycles
 after the core reset ends, rx_valid is ignored.

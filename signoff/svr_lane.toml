@@ -46,6 +46,15 @@ name      = ["sum_out*", "coef_out*", "phase_to_outer*", "phase_to_inner*", "sca
 output_ns = [-0.02, 0.83]
 load_ff   = 3
 
+# SRAM models for the top's bench, in which the tile is tested where it stands
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
