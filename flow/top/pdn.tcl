@@ -1,0 +1,62 @@
+# ============================================================================
+# pdn.tcl  Top power grid from rails to the M9 bump straps
+# ============================================================================
+
+source flow/top/load.tcl
+read_db $::env(TOP_BUILD)/floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails and the M5/M6 mesh serve the controller and the strips. M7 crosses every tile's M6
+# supply straps, and M8/M9 carry the supply from the bumps, so no signal runs above M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.2
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 4.2
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays break the cut spacing rules on V6 and V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# Tiles join the M7 straps on their own M6 supply straps.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells svr_lane -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM supply pins are M4 rows, reached from the M5 straps over them.
+define_pdn_grid -name rams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Check and save
+# ----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(TOP_BUILD)/pdn.odb
