@@ -8,7 +8,9 @@ moosomin-svr Design Review Record
 The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it
 and reported faults that they could show. A second reading of the plan
-against the requirements found four more cases (S1 to S4). Each finding is
+against the requirements found four more cases (S1 to S4). Closed-loop runs
+of the reference model showed two faults in the fixes (S5 and S6), which
+were reviewed in the same way. Each finding is
 listed below with the fix that the specification carries and the test or
 run that covers it.
 
@@ -31,13 +33,13 @@ R2    A law built on u2 and u3 alone cannot tell the        serious   Flip of ro
 R3    South pins dropped straight from mirrored tiles       serious   Pin-order file with the same bit order in   floorplan check in CI: x order of the
       put 384 pins on the wrong side of their lanes.                  every lane, western nets reversed in the    south pins of lanes 0, 7, 8 and 15
                                                                       south strip
-R4    The loop budget was counted from L0 to the           serious   Counted from the pins to the first L2       loop-latency testbench at LANES = 16
+R4    The loop budget was counted from L0 to the            serious   Counted from the pins to the first L2       loop-latency testbench at LANES = 16
       coefficient register, so spending the spare                     product with new coefficients. The          and 12
       cycles gave 33 to 34 against a limit of 32.                     specification's table gives 28 and 24.
 R5    A core reset cleared the bridge's core side while     serious   Request synchronizer, acknowledge and       bench run ``bridge_resets``: reset of
       its acknowledge was in flight, so a history read                read-data registers outside the core        minimum length at every offset from 0 to
       returned 0 and a write was acknowledged then lost.              reset, acknowledge follows the request      20 ns after reg_req
-R6    A synchronous reset does not reach a register        serious   The clock-gate wrapper ORs the domain's     bench case ``reset_mid`` (first decisions
+R6    A synchronous reset does not reach a register         serious   The clock-gate wrapper ORs the domain's     bench case ``reset_mid`` (first decisions
       behind a closed clock gate, so θ kept a stale value             reset into the enable                       after reset against the model), four-state
       after a reset in a word_valid gap.                                                                          reset simulation
 R7    Inter-tile hold allowed 20 ps of clock offset,        serious   Side inputs closed for hold against a       flat timing at FF through the tile
@@ -61,4 +63,12 @@ S3    A 90° rotation about S1 gives valid 16QAM points      serious   Phase dif
 S4    Partial sums carry no count, so gaps in rx_valid      serious   Tiles add zero for invalid words and a      model test with rx_valid every second
       halve the averages, double r and corrupt decisions.             lane count on the inward bus. Means and     cycle and long gaps, bench case ``gaps``
                                                                       steps are weighted by the count.
+S5    Restarting the Newton seed at 0.5 whenever k          serious   Seed from a table indexed by the top bits   model test of the reciprocal against
+      changed left r up to 13 % low in every second frame             of the mantissa, so r depends on the        51811/√(Pm·Qm) over all m, bench case
+      when Pm·Qm dithered across a power of four (seen                frame's snapshot alone                      ``gaps`` (means and r across gaps)
+      at cycle 2,800 of a closed-loop model run).
+S6    With phase differences taken modulo 360° alone, a     serious   Each term is first moved into the quadrant  model test with lanes started 90° apart,
+      half whose lanes split into two groups 90° apart                of the inner neighbour's term, so a half    bench case ``track_axes``
+      settled into a stable twist with 34 % symbol errors             takes the quadrant of its innermost lane
+      (closed-loop model run of ``track_axes``).
 ====  ====================================================  ========  ==========================================  ==========================================

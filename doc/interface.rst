@@ -73,27 +73,24 @@ after the reset, and a write then takes effect.
 
 Addresses count 32-bit words. Fields not listed read 0.
 
-========  ===============  ====  ===========  =======================================================
-Address   Name             Type  Reset        Fields
-========  ===============  ====  ===========  =======================================================
-0x0000    ID               RO    0x5356_0010  [31:16] 0x5356, [7:0] LANES
-0x0001    CONTROL          RW    0x0000_0007  [0] TRACK_EN, [1] PHASE_EN, [2] HISTORY_EN
-0x0002    GAINS            RW    0x0000_3367  [3:0] tracker gain k, [6:4] averaging β, [10:8] phase gain g,
-                                              [13:12] flip shift f
-0x0003    QUADRANT         RW    0x0000_0000  [1:0] west half offset, [3:2] east half offset
-0x0004    CAPTURE          RW    0x0000_0000  [3:0] LANE, [4] SYNC_MARK, [8] START (write only),
-                                              [16] BUSY (read only), [17] DONE (read only)
-0x0005    STATUS           RO    0x0000_0000  [0] SETTLED, [15:8] FLIP_COUNT, [23:16] history pointer
-0x0010    COEF_11..33      RO    identity     0x0010 + 3·(i−1) + (c−1): m_ic, 12 bits sign-extended
- ..0x0018
-0x0019    RECIPROCAL       RO    0x0000_0100  [11:0] r
-0x001A    MEANS            RO    0x0000_0000  [9:0] Pm, [25:16] Qm
-0x1000    HISTORY          RO    kept         entry addr[9:2], word addr[1:0] (word 0 holds bits 31:0)
- ..0x13FF
-0x2000    CAPTURE_DATA     RO    kept         Stokes word addr[9:0]
- ..0x23FF
-0x8000    BRIDGE_STATUS    RO    0x0000_0001  [0] core in reset (clk_reg domain)
-========  ===============  ====  ===========  =======================================================
+===============  ===============  ====  ===========  =======================================================
+Address          Name             Type  Reset        Fields
+===============  ===============  ====  ===========  =======================================================
+0x0000           ID               RO    0x5356_0010  [31:16] 0x5356, [7:0] LANES
+0x0001           CONTROL          RW    0x0000_0007  [0] TRACK_EN, [1] PHASE_EN, [2] HISTORY_EN
+0x0002           GAINS            RW    0x0000_3367  [3:0] tracker gain k, [6:4] averaging β, [10:8] phase gain g,
+                                                     [13:12] flip shift f
+0x0003           QUADRANT         RW    0x0000_0000  [1:0] west half offset, [3:2] east half offset
+0x0004           CAPTURE          RW    0x0000_0000  [3:0] LANE, [4] SYNC_MARK, [8] START (write only),
+                                                     [16] BUSY (read only), [17] DONE (read only)
+0x0005           STATUS           RO    0x0000_0000  [0] SETTLED, [15:8] FLIP_COUNT, [23:16] history pointer
+0x0010-0x0018    COEF_11..33      RO    identity     0x0010 + 3·(i−1) + (c−1): m_ic, 12 bits sign-extended
+0x0019           RECIPROCAL       RO    0x0000_0100  [11:0] r
+0x001A           MEANS            RO    0x0000_0000  [9:0] Pm, [25:16] Qm
+0x1000-0x13FF    HISTORY          RO    kept         entry addr[9:2], word addr[1:0] (word 0 holds bits 31:0)
+0x2000-0x23FF    CAPTURE_DATA     RO    kept         Stokes word addr[9:0]
+0x8000           BRIDGE_STATUS    RO    0x0000_0001  [0] core in reset (clk_reg domain)
+===============  ===============  ====  ===========  =======================================================
 
 GAINS holds k = 7, β = 6, g = 3 and f = 3 after reset. The coefficient
 registers read the bus value of section 5.7 of the specification.

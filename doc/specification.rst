@@ -49,11 +49,11 @@ saturations and wraps apply.
 2 Signal model
 ==============
 
-The front end delivers, for each symbol, S0 = |Ex|² + |Ey|²,
-S1 = |Ex|² − |Ey|², S2 = 2·Re(Ex·Ey*) and S3 = 2·Im(Ex·Ey*), scaled to
+The front end delivers, for each symbol, S0 = \|Ex\|² + \|Ey\|²,
+S1 = \|Ex\|² − \|Ey\|², S2 = 2·Re(Ex·Ey*) and S3 = 2·Im(Ex·Ey*), scaled to
 8 bits, after an unknown rotation R of (S1, S2, S3) by the fibre. With the
 carrier of amplitude A on Ex and the 16QAM symbol s on Ey, the
-derotated vector u = M·R·(S1, S2, S3) equals (A² − |s|², 2A·Re s,
+derotated vector u = M·R·(S1, S2, S3) equals (A² − \|s\|², 2A·Re s,
 −2A·Im s) when M = R⁻¹. The field is then s = (u2 − j·u3) / (2A), and
 the power term p = S0 + u1 equals 2A² for every symbol. The tracker
 drives M towards this state by making p constant over the symbols. That is
@@ -136,6 +136,7 @@ capture selector is the one field that changes on its way out (section 4.8).
 
 With (S1, S2, S3) from L1 and the coefficients m_ij of the multiplier copy,
 L2 registers the nine products m_ij·S_j (20 bits each). L3 forms
+::
 
     u_i = sat_10(round((m_i1·S1 + m_i2·S2 + m_i3·S3) / 2^9))
 
@@ -145,6 +146,7 @@ so u is in half units.
 ---------
 
 L4 registers the products u2·r and −(u3·r). L5 forms
+::
 
     I = sat_10(round(u2·r / 2^8)),   Q = sat_10(round(−(u3·r) / 2^8))
 
@@ -160,6 +162,7 @@ idx = ((φ_L + 2) >> 2) mod 256, and the table holds
 c = round(256·cos(2π·idx/256)) and s = round(256·sin(2π·idx/256)) (rounded
 half up on the exact value). L6 registers I·c, Q·s, Q·c and I·s, and
 θ[17:8] as θu, the angle in use. L7 forms
+::
 
     zI = sat_10(round((I·c + Q·s) / 2^8)),   zQ = sat_10(round((Q·c − I·s) / 2^8))
 
@@ -188,6 +191,7 @@ evaluation of the table gives the same values.
 -------------------------------
 
 L8 forms the decision-directed error in angle units
+::
 
     x = zQ·dI − zI·dQ
     e = sat_8(round(x·W / 2^8)),   W = 326, 65, 36 for dI² + dQ² = 2, 10, 18
@@ -204,7 +208,7 @@ away from the common phase and no positive gain is stable.
 
 Every cycle in which the tile's own L8 term is valid and the phase loop is
 enabled (phase_en on the bus), the tile updates θ from its own term and its
-neighbours' terms:
+neighbours' terms::
 
     ρ   = φ_inner if the inner neighbour's term is valid, else φ_own
     φ'_j = (ρ + wrap_8(φ_j − ρ)) mod 1024      for each valid term j
@@ -233,6 +237,7 @@ and otherwise holds.
 --------------------------
 
 From the L3 values, the tile's share at L4 is
+::
 
     p  = 2·S0 + u1,        q  = 2·S0 − u1
     dp = p − Pm,           dq = q − Qm
@@ -301,6 +306,7 @@ The controller keeps three means per lane, each with 12 extra fraction
 bits: Pm_x (power term p), Zm_x (2·S0) and Dm_x (d). With the sum Σ over
 the contributing lanes, n from C1 and β the averaging code of the GAINS
 register, each mean X_x updates every cycle as
+::
 
     X_x ← X_x + round((Σ·2^12 − n·X_x) / 2^(4+β))
 
@@ -321,6 +327,7 @@ C1 sums G2 and G3 over both halves. They are the gradient of the variance
 of p with respect to rotations of row 1 of M towards rows 2 and 3. With
 e = ⌊log2 Pm⌋ + ⌊log2 Qm⌋ (log of 0 taken as 0) and the tracker gain code
 k from GAINS, C2 forms
+::
 
     σ  = 27 − e − k
     φ2 = −sat_17(round(G2·2^σ)),   φ3 = −sat_17(round(G3·2^σ))
@@ -329,6 +336,7 @@ in units of 2^−22 rad, where round applies only when σ < 0. The step
 normalization by the product of carrier and signal power makes the loop
 gain nearly independent of the input level. C3 registers, from the current
 bus coefficients m (12-bit),
+::
 
     ΔR1_c = φ2·m_2c + φ3·m_3c,   ΔR2_c = −φ2·m_1c,   ΔR3_c = −φ3·m_1c
 
@@ -368,6 +376,7 @@ after the flip edge. FLIP_COUNT wraps at 256.
 The controller runs a frame of 64 cycles from the core reset. In frame
 cycle 0 it takes a snapshot B of the bus coefficients (12-bit) and of Pm
 and Qm. From B it computes, in 2^−20 units,
+::
 
     E_ij = sat_16(δ_ij·2^20 − Σ_c B_ic·B_jc)
 
@@ -387,6 +396,7 @@ frame cycle 63.
 
 In the same frame, from the snapshot, the reciprocal is computed by Newton
 iteration for 1/√x on a normalized mantissa.
+::
 
     x = Pm·Qm                                  (unchanged r if x = 0)
     k = ⌊log4 x⌋,   m = ⌊x·2^14 / 4^k⌋           (m in [1, 4), 14 fraction bits)
@@ -604,6 +614,11 @@ func    0        0          functional operation
 shift   1        1          both clocks at 100 MHz, clock gates open
 ======  =======  =========  ======================================
 
+The tester changes scan_en and test_mode only with the clocks at the shift
+rate, and at least one shift period (10 ns) before the next active clock
+edge. The implementation flow relies on this rule when it times the scan
+enable over ten functional cycles.
+
 Scan is full scan with muxed scan flops. Chains never mix the two domains.
 Each tile has four chains from its outer to its inner edge. The block has 11
 chains: four per half through the tiles, two in the controller's clk_core
@@ -650,15 +665,39 @@ mirrored lane are reversed in the south strip.
 
 The budgets below are shared between the tile and the top.
 
-================  ============  ============  ==========
-Item              Tile          Top           Block
-================  ============  ============  ==========
-insertion delay   350 ps        245 ps        595 ps
-skew              80 ps         20 ps at pins 100 ps
-static IR drop    1.0 %         2.0 %         3.0 %
+================  ============  ==============  ==========
+Item              Tile          Top             Block
+================  ============  ==============  ==========
+insertion delay   350 ps        245 ps          595 ps
+skew              80 ps         20 ps at pins   100 ps
+static IR drop    1.0 %         2.0 %           3.0 %
 SLVT cells        28 %          28 %
-================  ============  ============  ==========
+================  ============  ==============  ==========
 
 A hop between tiles is timed register to register. The tile's side inputs
 are closed for hold against a neighbour whose clock is 40 ps early at the
 fast corner.
+
+10 Sizes
+========
+
+The sizes below were measured at the first full synthesis and floorplan
+(runs L9 and T1). They replace the planned figures of 26,000 cells per tile
+and 14,000 for the controller. The tile needs fewer cells than planned
+because its multipliers are radix-4 Booth arrays with carry-save stage
+boundaries. The controller needs more, because the constant-modulus
+steering forms twelve 18x12 products every cycle.
+
+==============================  ================  ================
+Item                            Planned           Measured
+==============================  ================  ================
+tile cells at synthesis         26,000            15,316
+tile cell area                                    1,839 um²
+tile outline at 58 %            42 x 147 um       31.97 x 112.32 um
+controller cells at synthesis   14,000            32,555
+cells in all at LANES = 16      430,000           277,611
+block outline                   800 x 162 um      695.84 x 124.47 um
+==============================  ================  ================
+
+LANES is 16, the upper end of its range, because the block stays below the
+planned size at every accepted lane count.
