@@ -32,11 +32,37 @@ help:
 	@echo "lane-gpl         global placement, scan chains and the placement checks"
 	@echo "lane-place       repair, detailed placement and placed timing at SS"
 	@echo "lane-check       floorplan and scan targets on the placed tile"
-	@echo "lane-views       abstract LEF and Liberty per corner from the placed tile"
+	@echo "lane-cts         clock tree, then setup and hold repair against it"
+	@echo "lane-route       global route with repair, detailed route"
+	@echo "lane-finish      fill, final database, DEF, netlist, parasitics, GDS and picture"
+	@echo "lane-views       abstract LEF and Liberty per corner from the final tile"
 	@echo "lane-early       signoff --early on the placed tile"
 	@echo "lane-image       layout picture of the placed tile"
+	@echo "lane-signoff     signoff run on the final tile"
 
 FORCE:
+
+# ============================================================================
+# Tests: the command that CI runs
+# ============================================================================
+
+SIGNOFF_CI := build/signoff-ci
+
+.PHONY: test test-model test-units test-signoff test-flow
+
+test: test-model test-units test-signoff test-flow
+
+test-model:
+	$(PYTHON) -m pytest tests -q -p no:cacheprovider
+
+test-units:
+	$(MAKE) -C tests/lane all
+	$(MAKE) -C tests/ctrl all
+	bash tests/bench/loop_latency.sh
+
+test-signoff:
+	$(SIGNOFF) run signoff/svr_lane.toml --only lock,design,bench --out $(SIGNOFF_CI)/lane -j $(THREADS)
+	$(SIGNOFF) run signoff/moosomin_svr.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/top -j $(THREADS)
 
 # ============================================================================
 # Lane tile
@@ -70,10 +96,20 @@ LANE_ABC_SCRIPT ?= abc_area
 LANE_KIT := flow/common/kit.tcl flow/common/checks.tcl
 LANE_PLACE_SCRIPTS := $(LANE_KIT) flow/common/parasitics.tcl flow/lane/constraints.tcl \
   flow/lane/layers.tcl $(LANE_FLOW_SDC)
+LANE_BACK_SCRIPTS := $(LANE_PLACE_SCRIPTS) flow/lane/reports.tcl
 LANE_CORNERS := ss tt ff
 
-.PHONY: lane lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-views lane-early \
-  lane-image clean-lane
+# Cores for the stages after placement, e.g. LANE_CPUS=4-7; none by default
+LANE_CPUS ?=
+LANE_RUN  := $(if $(LANE_CPUS),taskset -c $(LANE_CPUS))
+
+# Cell layouts and KLayout technology for the GDS
+LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+LANE_CELL_LEF := $(foreach flavour,L R SL,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+LANE_CELL_GDS := $(foreach flavour,L R SL,$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-cts lane-route \
+  lane-finish lane-views lane-early lane-image lane-signoff clean-lane
 
 lane: lane-place lane-check
 lane-synth: $(LANE_BUILD)/synth.v
@@ -81,6 +117,9 @@ lane-floorplan: $(LANE_BUILD)/floorplan.odb
 lane-pdn: $(LANE_BUILD)/pdn.odb
 lane-gpl: $(LANE_BUILD)/scan.odb
 lane-place: $(LANE_BUILD)/place.odb
+lane-cts: $(LANE_BUILD)/cts.odb
+lane-route: $(LANE_BUILD)/route.odb
+lane-finish: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds $(LANE_REPORTS)/final.png
 lane-views: $(LANE_BUILD)/views/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/$(LANE)_$(corner).lib)
 lane-image: $(LANE_REPORTS)/place.png
 
@@ -167,30 +206,90 @@ lane-check: $(LANE_BUILD)/place.odb | $(LANE_LOGS)
 	$(OPENROAD) -python -exit flow/checks/lane_targets.py $< 2>&1 | tee $(LANE_LOGS)/lane_targets.log
 
 # ----------------------------------------------------------------------------
-# Views for the top before the tile is routed
+# Clock tree, and repair against it
 # ----------------------------------------------------------------------------
 
-$(LANE_BUILD)/views/$(LANE).lef: $(LANE_BUILD)/place.odb flow/lane/abstract.tcl | $(LANE_BUILD)/views
+$(LANE_BUILD)/cts.stamp: $(LANE_BUILD)/place.odb FORCE
+	$(STAMP) $@ $< $(LANE_BACK_SCRIPTS) flow/lane/cts.tcl
+
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.stamp
+	$(call run,$(LANE_LOGS)/cts.log,LANE_DB_IN=$(LANE_BUILD)/place.odb LANE_DB_OUT=$@ \
+	  $(LANE_RUN) $(OPENROAD) -no_splash -exit flow/lane/cts.tcl)
+	@cat $(LANE_REPORTS)/cts_summary.txt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/route.stamp: $(LANE_BUILD)/cts.odb FORCE
+	$(STAMP) $@ $< $(LANE_BACK_SCRIPTS) flow/lane/route.tcl
+
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.stamp
+	$(call run,$(LANE_LOGS)/route.log,LANE_DB_IN=$(LANE_BUILD)/cts.odb LANE_DB_OUT=$@ \
+	  $(LANE_RUN) $(OPENROAD) -no_splash -exit flow/lane/route.tcl)
+	@cat $(LANE_REPORTS)/global_route_summary.txt
+
+# ----------------------------------------------------------------------------
+# Fill, final database, DEF, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/route.odb FORCE
+	$(STAMP) $@ $< $(LANE_BACK_SCRIPTS) flow/lane/finish.tcl
+
+$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef &: \
+    $(LANE_BUILD)/final.stamp
+	$(call run,$(LANE_LOGS)/finish.log,LANE_DB_IN=$(LANE_BUILD)/route.odb LANE_DB_OUT=$(LANE_BUILD)/final.odb \
+	  LANE_DEF_OUT=$(LANE_BUILD)/final.def LANE_NETLIST_OUT=$(LANE_BUILD)/final.v \
+	  LANE_SPEF_OUT=$(LANE_BUILD)/final.spef $(LANE_RUN) $(OPENROAD) -no_splash -exit flow/lane/finish.tcl)
+	@cat $(LANE_REPORTS)/final_summary.txt
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEFs of its technology file relative to the DEF's
+# folder, so the run-time copy names them from there.
+$(LANE_BUILD)/klayout.lyt: $(LANE_PLATFORM)/KLayout/asap7.lyt | $(LANE_BUILD)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LANE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LANE_CELL_LEF) --reference-dir $(LANE_BUILD)
+
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def $(LANE_BUILD)/klayout.lyt flow/lane/stream_gds.py
+	$(call run,$(LANE_LOGS)/stream_gds.log,KLAYOUT_TECH=$(LANE_BUILD)/klayout.lyt DEF=$(LANE_BUILD)/final.def \
+	  CELL_GDS="$(LANE_CELL_GDS)" GDS=$@ TOP=$(LANE) $(KLAYOUT) -zz -r flow/lane/stream_gds.py)
+	@tail -n 1 $(LANE_LOGS)/stream_gds.log
+
+# ----------------------------------------------------------------------------
+# Views for the top from the final tile
+# ----------------------------------------------------------------------------
+
+$(LANE_BUILD)/views/$(LANE).lef: $(LANE_BUILD)/final.odb flow/lane/abstract.tcl | $(LANE_BUILD)/views
 	$(call run,$(LANE_LOGS)/abstract.log,LANE_DB_IN=$< LANE_VIEW_OUT=$@ \
 	  $(OPENROAD) -no_splash -exit flow/lane/abstract.tcl)
 
-$(LANE_BUILD)/views/$(LANE)_%.lib: $(LANE_BUILD)/place.odb flow/lane/timing_model.tcl $(LANE_VIEW_SDC) \
-    | $(LANE_BUILD)/views
-	$(call run,$(LANE_LOGS)/timing_model_$*.log,CORNERS=$* LANE_DB_IN=$< LANE_VIEW_OUT=$@ \
-	  $(OPENROAD) -no_splash -exit flow/lane/timing_model.tcl)
+# One corner a session
+$(LANE_BUILD)/views/$(LANE)_%.lib: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/lane/timing_model.tcl \
+    $(LANE_VIEW_SDC) | $(LANE_BUILD)/views
+	$(call run,$(LANE_LOGS)/timing_model_$*.log,CORNERS=$* LANE_DB_IN=$< LANE_SPEF=$(LANE_BUILD)/final.spef \
+	  LANE_VIEW_OUT=$@ $(OPENROAD) -no_splash -exit flow/lane/timing_model.tcl)
 
 # ----------------------------------------------------------------------------
-# Early sign-off and picture
+# Sign-off and pictures
 # ----------------------------------------------------------------------------
 
 lane-early: $(LANE_BUILD)/place.odb
 	$(SIGNOFF) run signoff/$(LANE).toml --early $< --out build/signoff/$(LANE).early -j $(THREADS)
+
+lane-signoff: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds
+	$(SIGNOFF) run signoff/$(LANE).toml --out build/signoff/$(LANE) -j $(THREADS)
 
 $(LANE_REPORTS)/place.png: $(LANE_BUILD)/place.odb flow/lane/layout_image.py
 	$(call run,$(LANE_LOGS)/write_def.log,LANE_DB_IN=$< LANE_DEF=$(LANE_BUILD)/place.def \
 	  $(OPENROAD) -no_splash -exit flow/common/write_def.tcl)
 	$(call run,$(LANE_LOGS)/layout_image.log,DEF=$(LANE_BUILD)/place.def PNG=$@ \
 	  $(KLAYOUT) -zz -r flow/lane/layout_image.py)
+
+$(LANE_REPORTS)/final.png: $(LANE_BUILD)/final.gds flow/lane/final_image.py
+	$(call run,$(LANE_LOGS)/final_image.log,GDS=$< PNG=$@ $(KLAYOUT) -zz -r flow/lane/final_image.py)
 
 clean-lane:
 	rm -rf $(LANE_BUILD)
@@ -200,3 +299,15 @@ clean-lane:
 # ============================================================================
 
 -include flow/top.mk
+
+# ============================================================================
+# Flow part of the tests: the tile through global placement, the block
+# through global placement on the tile's views, target checks, early sign-off
+# ============================================================================
+
+test-flow: lane-gpl
+	$(OPENROAD) -python -exit flow/checks/lane_targets.py $(LANE_BUILD)/scan.odb
+	$(SIGNOFF) run signoff/svr_lane.toml --early $(LANE_BUILD)/scan.odb --out $(SIGNOFF_CI)/lane-early -j $(THREADS)
+	$(MAKE) lane-views top-gpl
+	$(TOP_PYROAD) flow/checks/check_top_floorplan.py $(TOP_BUILD)/scan.odb
+	$(SIGNOFF) run signoff/moosomin_svr.toml --early $(TOP_BUILD)/scan.odb --out $(SIGNOFF_CI)/top-early -j $(THREADS)

@@ -1,0 +1,82 @@
+# moosomin-svr
+
+moosomin-svr is the Stokes-vector polarization demultiplexer and self-coherent
+carrier recovery of one receive channel, built for ASAP7 at 1.0 GHz. Sixteen
+lane tiles (`svr_lane`, hardened once) sit in one row along the south edge, eight
+on each side of a flat controller (`moosomin_svr`) with three SRAMs. Each tile
+derotates its lane's Stokes vector, rebuilds the field, corrects its phase, slices
+16QAM and adds its share of the tracking statistics to sums that ripple towards
+the controller, which steers the rotation with a constant-modulus law.
+
+![Placed block, run T1](runs/moosomin_svr/place_t1.png)
+
+The design is described in `doc/specification.rst` (function, formats, pipelines,
+clocks, resets, floorplan and sizes), `doc/interface.rst` (ports, register map and
+the outcome wherever requests meet) and `doc/design_review.rst` (review findings
+and the test or run that covers each).
+
+## Status
+
+The RTL, the reference model and the testbench are complete at full size
+(LANES = 16) and agree bit for bit. Both levels are synthesized and placed. The
+clock trees, routing, GDS and the full sign-off runs are not done, so nothing is
+signed off. The table gives each target against the latest measured figure.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| throughput | 1.0 symbol per lane per cycle | 1.0 (`bench_lane_symbols_per_cycle`) | signoff bench, f718857 |
+| tracking loop | at most 32 cycles | 28 at LANES = 16, 24 at 12 | `tests/bench/loop_latency.sh`, 07da03a |
+| tile setup at SS after placement | WNS at least −50 ps | −34.0 ps, ideal clocks | L9, 94c172b |
+| block setup at SS after placement | WNS at least −50 ps | −89.1 ps, ideal clocks (open) | T1, bd2a41a |
+| SLVT share | at most 28 % | tile 22.3 %, block 16.1 % | L9, T1 |
+| tile utilization | 58 % | 58.0 % at the floorplan, 63.1 % placed | L9 |
+| channels between tiles | at most 10 um | 3.98 to 4.03 um | T1 |
+| cells | tile 52,000, controller 28,000 (ceilings) | tile 15,316, controller 32,555 | L9, T1 |
+| coverage and mutants | signoff bars | pass at both levels | signoff coverage,mutants |
+| insertion delay, skew, IR drop, hold, DRC, LVS | see the limits | not measured yet | |
+
+Open items: the block's placed setup misses by 89 ps in the tracker's arithmetic;
+the floorplan check fails on tile orientation (the eastern tiles are mirrored
+where the specification mirrors the western ones); clock trees, routing, views
+from the routed tile, flat timing, IR drop and sign-off are not run.
+
+## Running
+
+The test command, which CI runs:
+
+    make test
+
+It runs the model tests (pytest), the unit benches of the tile and the
+controller, the loop-latency bench, `signoff run --only lock,design,bench` at
+both levels with mutants at the block level, and the flow of both levels through
+global placement with the floorplan and scan target checks and
+`signoff run --early` on each placed database. It takes about 45 minutes on 15
+cores.
+
+The implementation stages are make targets: `make help` lists them
+(`lane-synth`, `lane-floorplan`, `lane-pdn`, `lane-gpl`, `lane-place`,
+`lane-views`, `top-synth`, `top-floorplan`, `top-pdn`, `top-gpl`, `top-place`,
+`top-check`). Each stage saves a database under `build/` and runs again only when
+the content of its inputs changes.
+
+## Tools
+
+The project needs `signoff`, the sign-off command installed on the machine, and
+only a SIGNOFF PASS from it counts as signed off. It also uses Yosys with
+read_slang, OpenROAD and the ASAP7 platform of OpenROAD-flow-scripts
+(`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy and
+pytest.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench, loop-latency bench, simulation models of the SRAM macros and the clock-gate cell |
+| `model/` | bit-exact reference model, channel generator, case generator |
+| `tests/` | model tests, unit benches, generated cases (`tests/cases/`) |
+| `constraints/` | SDC by level and mode, pin-order file |
+| `flow/` | synthesis, floorplan, power grid, placement and scan scripts, target checks |
+| `signoff/` | sign-off configurations and the locked limits |
+| `runs/` | run records, report excerpts and layout pictures |
+| `doc/` | specification, interface, review record |
