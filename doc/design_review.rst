@@ -9,8 +9,9 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it
 and reported faults that they could show. A second reading of the plan
 against the requirements found four more cases (S1 to S4). Closed-loop runs
-of the reference model showed two faults in the fixes (S5 and S6), which
-were reviewed in the same way. Each finding is
+of the reference model showed two faults in the fixes (S5 and S6), and the
+analysis of a surviving mutant showed a hazard in the register bridge (S7).
+They were reviewed in the same way. Each finding is
 listed below with the fix that the specification carries and the test or
 run that covers it.
 
@@ -71,4 +72,8 @@ S6    With phase differences taken modulo 360° alone, a     serious   Each term
       half whose lanes split into two groups 90° apart                of the inner neighbour's term, so a half    bench case ``track_axes``
       settled into a stable twist with 34 % symbol errors             takes the quadrant of its innermost lane
       (closed-loop model run of ``track_axes``).
+S7    A register reset opened the clock gate of the         minor     That gate no longer takes the register      none that the bench can time: found by
+      register side's held access, which reloaded from                reset. The held access has no reset of      reasoning, the fix is in the RTL
+      the port pins while the core side could still be                its own.
+      finishing the dropped transfer with it.
 ====  ====================================================  ========  ==========================================  ==========================================

@@ -58,7 +58,9 @@ after the core reset ends, rx_valid is ignored.
 A transfer starts when reg_req is high at a rising edge of clk_reg.
 reg_req, reg_we, reg_addr and reg_wdata must then hold until reg_ack has
 been high for one cycle. reg_req must be low for at least one cycle between
-transfers. A read's data is on reg_rdata while reg_ack is high. Every
+transfers. A read's data is on reg_rdata while reg_ack is high, and
+reg_rdata holds it until the next read. A register reset loads reg_rdata
+with the core side's last read data. Every
 address is acknowledged. An address that the map does not list reads 0 and
 ignores writes.
 

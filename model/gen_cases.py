@@ -10,7 +10,8 @@ import numpy as np
 from .channel import Channel, carrier_rotation, pack_words, quantize, random_rotation
 from .svr_model import (ADDRESS_BRIDGE_STATUS, ADDRESS_CAPTURE, ADDRESS_CAPTURE_DATA, ADDRESS_COEF,
                         ADDRESS_CONTROL, ADDRESS_GAINS, ADDRESS_HISTORY, ADDRESS_ID, ADDRESS_QUADRANT,
-                        ADDRESS_RECIPROCAL, ADDRESS_STATUS, LANES, SvrModel, pack_word)
+                        ADDRESS_MEANS, ADDRESS_RECIPROCAL, ADDRESS_STATUS, LANES, SvrModel, pack_word,
+                        unpack_word)
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -256,6 +257,13 @@ def case_track_oblique():
     case.valid[10:] = 1
     marks_every(case, 700, 300)
     segment(case, Channel(seed=404, rotation=carrier_rotation([-0.3, 0.8, 0.5], twist=0.7)), 0, case.cycles)
+
+    # Lane 0's S0 one lower in cycle 1715 puts Pm_x ten LSBs above a rounding step
+    # at the flip in cycle 1822, so Qm after the flip, and r from it, depend on the
+    # low bits of the flipped mean. The MEANS read falls inside the hold-off.
+    s0, s1, s2, s3 = unpack_word(case.words[1715][0])
+    case.words[1715][0] = pack_word(s0 - 1, s1, s2, s3)
+    case.read(1824, ADDRESS_MEANS)
     case.read(5000, ADDRESS_STATUS)
     return case
 
@@ -333,9 +341,16 @@ def case_saturation():
     case.fill(2000, extremes(600))
     case.fill(2600, constant(400, 0, 127, 0, 0))
     case.fill(3000, constant(400, 0, -128, 0, 0))
-    case.fill(3400, extremes(900))
-    words, _, _ = channel_words(Channel(seed=808, carrier_power=100.0, signal_power=10.0), 1700, 4300)
-    case.fill(4300, words)
+
+    # With the tracker gain at k = 0, lanes alternating between full S1 and full
+    # S3 keep the steering steps at their limit with alternating signs. M then
+    # outgrows the frame's correction until m21 and m33 saturate at -2.0.
+    case.valid[3400:3480] = 0
+    case.gap_write(3430, ADDRESS_GAINS, 0x3360)
+    alternating = [pack_word(255, 127, 0, 0) if lane % 2 else pack_word(255, 0, 0, 127) for lane in range(LANES)]
+    case.fill(3400, [alternating] * 1600)
+    words, _, _ = channel_words(Channel(seed=808, carrier_power=100.0, signal_power=10.0), 1000, 5000)
+    case.fill(5000, words)
     case.read(1900, ADDRESS_RECIPROCAL)
     return case
 

@@ -78,11 +78,13 @@ module svr_bridge_reg (
     end
   end
 
-  // Access held for the core side
+  // Access held for the core side. The held access has no reset, and the core
+  // side may still be finishing a dropped transfer with it, so the register
+  // reset does not open this gate.
   svr_clock_gate access_gate (
       .clk         (clk),
       .enable      (core_access),
-      .reset       (reset),
+      .reset       (1'b0),
       .test_enable (scan_en),
       .gated_clk   (access_clk)
   );

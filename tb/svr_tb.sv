@@ -925,6 +925,10 @@ module svr_tb;
     wait_core_cycles(20);
     reg_expect(ADDRESS_BRIDGE_STATUS, 32'h0, "BRIDGE_STATUS after the core reset");
 
+    // Register reset release, and reg_rdata across a register reset
+    progress("Register reset release, and reg_rdata across a register reset");
+    check_register_reset_release();
+
     // Register reset alone in the middle of a transfer
     progress("Register reset alone in the middle of a transfer");
     written = 1'b0;
@@ -978,6 +982,76 @@ module svr_tb;
       reg_expect(ADDRESS_QUADRANT, RESET_QUADRANT, "QUADRANT after both resets");
     end
     finish_run(300, 0);
+  endtask
+
+  // reg_rdata as seen between transfers, sampled like a read's data
+  task automatic expect_idle_rdata(input logic [31:0] expected, input string what);
+    @(posedge clk_reg);
+    #(REG_SAMPLE);
+    check_count++;
+    if (reg_ack !== 1'b0) report_error($sformatf("reg_ack high with no transfer %s", what));
+    if (reg_rdata !== expected) report_error($sformatf("reg_rdata 0x%08h %s, expected 0x%08h", reg_rdata, what, expected));
+  endtask
+
+  // reg_rdata changes only with reg_ack, except that a register reset opens
+  // its clock gate and loads the core side's read data, which holds the last
+  // core access. The register reset releases at the second clk_reg edge after
+  // rst_reg_n rises and the register side acts from the third, so a
+  // BRIDGE_STATUS request held through the reset is acknowledged there. The
+  // core-reset synchronizer restarts with the port, so that read shows the
+  // core in reset.
+  task automatic check_register_reset_release();
+    int   release_cycle;
+    int   ack_cycle;
+    logic [31:0] data;
+
+    reg_expect(ADDRESS_ID, RESET_ID, "ID before a register reset");
+    reg_expect(ADDRESS_BRIDGE_STATUS, 32'h0, "BRIDGE_STATUS before a register reset");
+    expect_idle_rdata(32'h0, "after a BRIDGE_STATUS read");
+
+    // Reset with the port idle
+    wait (!reg_port_busy);
+    reg_port_busy = 1'b1;
+    @(posedge clk_reg);
+    #(REG_DRIVE);
+    rst_reg_n = 1'b0;
+    #(REG_RESET_NS);
+    rst_reg_n = 1'b1;
+    repeat (3) expect_idle_rdata(RESET_ID, "after a register reset, ID last read by the core side");
+
+    // Request held through a second reset
+    @(posedge clk_reg);
+    #(REG_DRIVE);
+    rst_reg_n = 1'b0;
+    reg_req   = 1'b1;
+    reg_we    = 1'b0;
+    reg_addr  = ADDRESS_BRIDGE_STATUS;
+    repeat (4) @(posedge clk_reg);
+    #(REG_PERIOD / 2.0);
+    rst_reg_n     = 1'b1;
+    release_cycle = reg_cycle() + 1;
+    ack_cycle     = -1;
+    data          = 32'hDEAD_BEEF;
+    while (ack_cycle < 0 && reg_cycle() < release_cycle + 6) begin
+      @(posedge clk_reg);
+      #(REG_SAMPLE);
+      if (reg_ack === 1'b1) begin
+        ack_cycle     = reg_cycle();
+        reg_ack_cycle = ack_cycle;
+        data          = reg_rdata;
+      end
+    end
+    check_count++;
+    if (ack_cycle != release_cycle + 2) begin
+      report_error($sformatf("BRIDGE_STATUS held through a register reset acknowledged at clk_reg edge %0d after rst_reg_n rose, expected 3",
+                             ack_cycle - release_cycle + 1));
+    end
+    expect_equal("BRIDGE_STATUS first after a register reset", data, 32'h1);
+    @(posedge clk_reg);
+    #(REG_DRIVE);
+    reg_req       = 1'b0;
+    reg_port_busy = 1'b0;
+    reg_expect(ADDRESS_BRIDGE_STATUS, 32'h0, "BRIDGE_STATUS second after a register reset");
   endtask
 
   // The requester is reset with the port: reg_req falls when rst_reg_n does,
