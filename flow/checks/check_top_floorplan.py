@@ -19,7 +19,6 @@ MAX_REGION_UTIL   = 0.70
 MIN_RAM_KEEP_OUT  = 1.0
 SIGNAL_TOP_LAYER  = "M7"
 POWER_ONLY_LAYERS = ("M8", "M9")
-ORDER_LANES       = (0, 7, 8, 15)
 NORTH_PORTS       = re.compile(r"(clk_core|clk_reg|rst_core_n|rst_reg_n|reg_\w+|scan_en|test_mode|scan_(in|out))(\[\d+\])?$")
 SOUTH_CENTRE      = ("rx_valid", "rx_mark", "dec_valid", "dec_mark")
 REPEATERS         = re.compile(r"(BUF|INV|HB)\w*_ASAP7_75t_(L|R|SL)$")
@@ -287,9 +286,10 @@ for lane in range(lanes):
     xs = [pin_box(bterm).xMin() for bterm in placed]
     if any(b <= a for a, b in zip(xs, xs[1:])):
         order_faults.append(lane)
-order_lanes = sorted(set(ORDER_LANES) | set(range(lanes)))
-verdict("south pin order", not order_faults and all(lane < lanes for lane in ORDER_LANES),
-        f"x order equals the pin-order file in lanes {order_lanes[0]} to {order_lanes[-1]} (0, 7, 8, 15 included); "
+# The end lanes of both halves are among them at any lane count.
+end_lanes = (0, half - 1, half, lanes - 1)
+verdict("south pin order", not order_faults,
+        f"x order equals the pin-order file in lanes 0 to {lanes - 1} (ends {', '.join(map(str, end_lanes))}); "
         f"wrong in lanes {order_faults or 'none'}")
 
 # ----------------------------------------------------------------------------

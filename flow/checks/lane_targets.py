@@ -13,11 +13,12 @@ UTILIZATION = (57.0, 68.0)
 SLVT_SHARE = 28.0
 TOP_LAYER = "M6"
 CHAINS = 4
+PIN_ORDER = "constraints/moosomin_svr.pins"
 
 NORTH = ["clk_core", "rst_core_n", "word_valid", "word_mark", "scan_en"]
 SOUTH = ["rx_stokes", "dec_data"]
-WEST = ["sum_in", "coef_out", "phase_from_outer", "phase_to_outer", "scan_in"]
-EAST = ["sum_out", "coef_in", "phase_from_inner", "phase_to_inner", "scan_out"]
+WEST = ["sum_out", "coef_in", "phase_from_inner", "phase_to_inner", "scan_out"]
+EAST = ["sum_in", "coef_out", "phase_from_outer", "phase_to_outer", "scan_in"]
 PARTNERS = {
     "sum_in": "sum_out",
     "coef_out": "coef_in",
@@ -164,6 +165,21 @@ def check_pins(report, block):
                f"{pairs} pairs at equal y and layer" if not unmatched else "unmatched: " + " ".join(unmatched[:8]))
 
 
+def check_south_order(report, block):
+    # Lane 0's group of the pin-order file names the tile's own ports.
+    with open(PIN_ORDER) as handle:
+        names = [line.split()[2] for line in handle
+                 if line.strip() and not line.startswith("#") and line.split()[1] == "lane0"]
+    boxes = [pin_box(block.findBTerm(name)) if block.findBTerm(name) else None for name in names]
+    south = sorted(bterm.getName() for bterm in block.getBTerms() if bus(bterm.getName()) in SOUTH)
+    xs = [box.xMin() if box is not None else None for box in boxes]
+    behind = [names[k] for k in range(1, len(names)) if None in xs[k - 1:k + 1] or xs[k] <= xs[k - 1]]
+    ordered = bool(names) and sorted(names) == south and not behind
+    report.add("south order", ordered,
+               f"{len(names)} pins west to east as lane 0 of the pin-order file" if ordered
+               else f"{len(names)} pins in the file, {len(south)} south ports, out of order: " + " ".join(behind[:8]))
+
+
 def check_straps(report, block):
     # Signal pins stay two tracks clear of the supply straps on their layer.
     straps = []
@@ -256,27 +272,31 @@ def check_scan(report, block):
             problems.append(f"chain {chain} has no ports")
             continue
         one, two = pin_box(scan_in), pin_box(scan_out)
-        if one is None or two is None or one.xMin() != die.xMin() or two.xMax() != die.xMax() \
+        if one is None or two is None or one.xMax() != die.xMax() or two.xMin() != die.xMin() \
                 or one.yMin() != two.yMin():
-            problems.append(f"chain {chain} does not run west to east at one offset")
+            problems.append(f"chain {chain} does not run east to west at one offset")
         net = scan_in.getNet()
-        length = 0
+        members = []
         while True:
             loads = sinks(net)
             if any(isinstance(load, odb.dbBTerm) and load.getName() == scan_out.getName() for load in loads):
                 break
             inputs = [load for load in loads if isinstance(load, odb.dbITerm) and load.getMTerm().getName() == "SI"]
             if len(inputs) != 1:
-                problems.append(f"chain {chain} breaks after {length} flops")
+                problems.append(f"chain {chain} breaks after {len(members)} flops")
                 break
             flop = inputs[0].getInst()
             if flop.getName() in chained:
                 problems.append(f"chain {chain} meets {flop.getName()} twice")
                 break
             chained.add(flop.getName())
-            length += 1
+            members.append(flop)
             net = flop.findITerm("QN").getNet()
-        lengths.append(length)
+        lengths.append(len(members))
+
+        # Outer (east) end first
+        if members and members[0].getLocation()[0] <= members[-1].getLocation()[0]:
+            problems.append(f"chain {chain} starts west of its end")
 
     enables = [name for name in flops if driver_port(block.findInst(name).findITerm("SE").getNet()) != "scan_en"]
     if enables:
@@ -300,6 +320,7 @@ def main():
     report = Report()
     check_outline(report, block, dbu)
     check_pins(report, block)
+    check_south_order(report, block)
     check_straps(report, block)
     check_layers(report, block, tech)
     check_taps(report, block)

@@ -1,5 +1,5 @@
 # ============================================================================
-# move_pin.py  Moves one side pin, for a failing run of the target check
+# move_pin.py  Moves one tile pin, for a failing target check
 # ============================================================================
 
 import sys
@@ -11,18 +11,24 @@ SHIFT_UM = 1.0
 
 
 def main():
-    source, target = sys.argv[1], sys.argv[2] if len(sys.argv) > 2 else sys.argv[1]
+    source = sys.argv[1]
+    target = sys.argv[2] if len(sys.argv) > 2 else source
+    port = sys.argv[3] if len(sys.argv) > 3 else PORT
     database = odb.dbDatabase.create()
     odb.read_db(database, source)
     block = database.getChip().getBlock()
+    die = block.getDieArea()
     shift = round(SHIFT_UM * block.getDbUnitsPerMicron())
 
-    pin = block.findBTerm(PORT).getBPins()[0]
+    # A side pin moves north along its edge, a south or north pin east.
+    pin = block.findBTerm(port).getBPins()[0]
     box = pin.getBoxes()[0]
-    layer, rect = box.getTechLayer(), (box.xMin(), box.yMin() + shift, box.xMax(), box.yMax() + shift)
+    side = box.xMin() == die.xMin() or box.xMax() == die.xMax()
+    dx, dy = (0, shift) if side else (shift, 0)
+    layer, rect = box.getTechLayer(), (box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy)
     odb.dbBox.destroy(box)
     odb.dbBox.create(pin, layer, *rect)
-    print(f"move_pin: {PORT} moved up by {SHIFT_UM} um")
+    print(f"move_pin: {port} moved {'north' if side else 'east'} by {SHIFT_UM} um")
 
     odb.write_db(database, target)
 

@@ -9,8 +9,8 @@ import odb
 
 PIN_DEPTH = 0.3
 
-# South to north along both side edges. Each row names an outer (west) bus
-# and its inner (east) partner, bit for bit. The matrix feeds the rotation
+# South to north along both side edges. Each row names an outer (east) bus
+# and its inner (west) partner, bit for bit. The matrix feeds the rotation
 # just above the samples at the south. The phase terms and the phase settings
 # follow at the height of the phase loop and the table, then the reciprocal
 # and the means for the field and the share, and the sums to the north.
@@ -96,6 +96,8 @@ def main():
     # East and west edges
     # ------------------------------------------------------------------------
 
+    # The inner edge is the tile's west edge, which faces the controller from
+    # an upright eastern tile and, mirrored, from a western one.
     # Partners share one y on one layer. Slots alternate M4 and M6 and are
     # spread evenly between 2 um from the south and north edges; an M6 slot
     # moves to the nearest track clear of the M6 supply straps.
@@ -106,20 +108,22 @@ def main():
     m6_tracks = [y for y in tracks(block, m6, "y") if low <= y <= high
                  and clear_of_straps(y / dbu, core.yMin() / dbu, m6_straps, 0.15)]
     used = {m4: set(), m6: set()}
-    for slot, (west, east) in enumerate(pairs):
+    for slot, (outer, inner) in enumerate(pairs):
         layer = m4 if slot % 2 == 0 else m6
         y = nearest_free(m4_tracks if layer is m4 else m6_tracks, low + slot * step, used[layer])
         half = layer.getWidth() // 2
-        place(block, west, layer, (die.xMin(), y - half, die.xMin() + depth, y + half))
-        place(block, east, layer, (die.xMax() - depth, y - half, die.xMax(), y + half))
+        place(block, inner, layer, (die.xMin(), y - half, die.xMin() + depth, y + half))
+        place(block, outer, layer, (die.xMax() - depth, y - half, die.xMax(), y + half))
 
     # ------------------------------------------------------------------------
     # North and south edges
     # ------------------------------------------------------------------------
 
     # Both on M5 tracks clear of the M5 straps. The clock is in the middle of
-    # the north edge, under the top's clock tap; the south pins are spread
-    # over the width in the pin-order file's order, west to east.
+    # the north edge, under the top's clock tap. The south pins are spread
+    # over the width, west to east, in the bit order that the pin-order file
+    # gives every lane, so an upright tile meets its block pins directly and
+    # a mirrored one is reversed in the top's south strip.
     m5_tracks = [x for x in tracks(block, m5, "x")
                  if die.xMin() + 2 * dbu <= x <= die.xMax() - 2 * dbu
                  and clear_of_straps(x / dbu, core.xMin() / dbu, m5_straps, 0.1)]

@@ -39,14 +39,14 @@ def sweep(net):
 
 
 def chain_order(flops, dbu):
-    # Columns of COLUMN_WIDTH from west to east, walked south to north and
+    # Columns of COLUMN_WIDTH from east to west, walked south to north and
     # back, so that each chain runs from the outer edge to the inner edge.
     columns = {}
     for flop in flops:
         x, y = flop.getLocation()
         columns.setdefault(int(x / (COLUMN_WIDTH * dbu)), []).append((y, x, flop))
     order = []
-    for rank, column in enumerate(sorted(columns)):
+    for rank, column in enumerate(sorted(columns, reverse=True)):
         cells = sorted(columns[column], key=lambda item: (item[0], item[1]))
         if rank % 2:
             cells.reverse()

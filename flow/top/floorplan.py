@@ -97,12 +97,15 @@ ram_width = um(history.getMaster().getWidth())
 history_height = um(history.getMaster().getHeight())
 capture_height = um(captures[0].getMaster().getHeight())
 
-# The inner edge (sum_out) must face the controller in both halves. The specification's mirrored
-# western half assumes the inner bus on the tile's west edge; the orientation follows the abstract.
+# Orientation
+# The tile carries its inner bus on its own west edge, so the eastern tiles stand R0 and the mirrored
+# western tiles face the controller with the same edge. An abstract with the inner bus on its east
+# edge stops here rather than moving the mirror to the eastern half.
 inner_pin = lane_master.findMTerm("sum_out[0]").getBBox()
-inner_is_east = (inner_pin.xMin() + inner_pin.xMax()) / 2 > lane_master.getWidth() / 2
-west_orient = "R0" if inner_is_east else "MY"
-east_orient = "MY" if inner_is_east else "R0"
+if (inner_pin.xMin() + inner_pin.xMax()) / 2 > lane_master.getWidth() / 2:
+    raise SystemExit("the tile abstract has its inner bus (sum_out) on its east edge, expected west")
+west_orient = "MY"
+east_orient = "R0"
 
 # ----------------------------------------------------------------------------
 # Die size
@@ -225,6 +228,8 @@ def place_row(names, xs, edge):
         pin.setPlacementStatus("FIRM")
 
 
+# Every lane group keeps the file's bit order under its tile. A mirrored tile's own south pins run
+# the other way, so the western lanes' nets cross over in the south strip.
 lane_pins = max(len(names) for (edge, group), names in groups.items() if group.startswith("lane"))
 lane_pitch = max(track_pitch, math.floor(0.9 * tile_width / lane_pins / track_pitch) * track_pitch)
 for (edge, group), names in groups.items():
