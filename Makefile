@@ -301,13 +301,36 @@ clean-lane:
 -include flow/top.mk
 
 # ============================================================================
-# Flow part of the tests: the tile through global placement, the block
-# through global placement on the tile's views, target checks, early sign-off
+# Flow part of the tests: the tile through placement, the block through
+# placement on the placed tile's views, target checks, early sign-off
 # ============================================================================
 
+# Views of the placed tile, for the block before the tile is routed
+LANE_PLACE_VIEWS := $(LANE_BUILD)/place_views
+
+.PHONY: lane-place-views
+lane-place-views: $(LANE_PLACE_VIEWS)/$(LANE).lef \
+  $(foreach corner,$(LANE_CORNERS),$(LANE_PLACE_VIEWS)/$(LANE)_$(corner).lib)
+
+$(LANE_PLACE_VIEWS):
+	mkdir -p $@
+
+$(LANE_PLACE_VIEWS)/$(LANE).lef: $(LANE_BUILD)/place.odb flow/lane/abstract.tcl | $(LANE_PLACE_VIEWS) $(LANE_LOGS)
+	$(call run,$(LANE_LOGS)/place_abstract.log,LANE_DB_IN=$< LANE_VIEW_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/lane/abstract.tcl)
+
+$(LANE_PLACE_VIEWS)/$(LANE)_%.lib: $(LANE_BUILD)/place.odb flow/lane/timing_model.tcl $(LANE_VIEW_SDC) \
+    | $(LANE_PLACE_VIEWS) $(LANE_LOGS)
+	$(call run,$(LANE_LOGS)/place_timing_model_$*.log,CORNERS=$* LANE_DB_IN=$< LANE_VIEW_OUT=$@ \
+	  $(OPENROAD) -no_splash -exit flow/lane/timing_model.tcl)
+
+# The block's floorplan check reads the legalized placement, since global
+# placement still leaves cells over the channel blockages.
 test-flow: lane-gpl
 	$(OPENROAD) -python -exit flow/checks/lane_targets.py $(LANE_BUILD)/scan.odb
 	$(SIGNOFF) run signoff/svr_lane.toml --early $(LANE_BUILD)/scan.odb --out $(SIGNOFF_CI)/lane-early -j $(THREADS)
-	$(MAKE) lane-views top-gpl
-	$(TOP_PYROAD) flow/checks/check_top_floorplan.py $(TOP_BUILD)/scan.odb
-	$(SIGNOFF) run signoff/moosomin_svr.toml --early $(TOP_BUILD)/scan.odb --out $(SIGNOFF_CI)/top-early -j $(THREADS)
+	$(MAKE) lane-place-views
+	$(MAKE) TOP_LANE_DIR=$(LANE_PLACE_VIEWS) top-place
+	$(TOP_PYROAD) flow/checks/check_top_floorplan.py $(TOP_BUILD)/place.odb
+	$(SIGNOFF) run signoff/moosomin_svr.toml -D lane_views=$(LANE_PLACE_VIEWS) --early $(TOP_BUILD)/place.odb \
+	  --out $(SIGNOFF_CI)/top-early -j $(THREADS)

@@ -5,6 +5,10 @@
 include = ["signoff/moosomin_svr.limits.toml", "signoff/moosomin_svr.bumps.toml"]
 design  = "design.json"
 
+# Tile views: the routed tile's by default, the placed tile's in the tests
+[vars]
+lane_views = "build/svr_lane/views"
+
 [files]
 synth = "build/moosomin_svr/synth.v"
 odb   = "build/moosomin_svr/final.odb"
@@ -130,9 +134,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Lane tile, hardened once and placed sixteen times
 [[macro]]
 name = "svr_lane"
-lef  = "build/svr_lane/views/svr_lane.lef"
+lef  = "$lane_views/svr_lane.lef"
 gds  = "build/svr_lane/final.gds"
-lib  = { slow = "build/svr_lane/views/svr_lane_ss.lib", typical = "build/svr_lane/views/svr_lane_tt.lib", fast = "build/svr_lane/views/svr_lane_ff.lib" }
+lib  = { slow = "$lane_views/svr_lane_ss.lib", typical = "$lane_views/svr_lane_tt.lib", fast = "$lane_views/svr_lane_ff.lib" }
 
 # Scan
 [[inserted]]

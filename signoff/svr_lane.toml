@@ -5,10 +5,14 @@
 include = "signoff/svr_lane.limits.toml"
 design  = "designs/svr_lane.json"
 
+# Build folder, which -D lane_build=FOLDER moves to another build
+[vars]
+lane_build = "build/svr_lane"
+
 [files]
-synth = "build/svr_lane/synth.v"
-odb   = "build/svr_lane/final.odb"
-gds   = "build/svr_lane/final.gds"
+synth = "$lane_build/synth.v"
+odb   = "$lane_build/final.odb"
+gds   = "$lane_build/final.gds"
 
 # Modes
 [[mode]]

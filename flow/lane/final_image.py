@@ -1,0 +1,37 @@
+# ============================================================================
+# final_image.py  Picture of the routed lane tile from its GDS
+# ============================================================================
+
+import os
+
+import pya
+
+# Routing layers, lowest first, as GDS layer, fill and frame colour
+LAYERS = [
+    ("M2", 20, 0x9fc5e8, 0x6fa8dc),
+    ("M3", 30, 0xb6d7a8, 0x93c47d),
+    ("M4", 40, 0xf9cb9c, 0xf6b26b),
+    ("M5", 50, 0xd9534f, 0xd9534f),
+    ("M6", 60, 0x3c9a48, 0x3c9a48),
+]
+
+view = pya.LayoutView()
+view.load_layout(os.environ["GDS"], False)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.max_hier()
+view.clear_layers()
+
+for name, number, fill, frame in LAYERS:
+    layer = pya.LayerPropertiesNode()
+    layer.source = f"{number}/0@1"
+    layer.name = name
+    layer.fill_color = fill
+    layer.frame_color = frame
+    layer.dither_pattern = 0
+    layer.transparent = True
+    view.insert_layer(view.end_layers(), layer)
+
+view.zoom_fit()
+view.save_image(os.environ["PNG"], 600, 2000)

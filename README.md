@@ -40,6 +40,23 @@ the floorplan check fails on tile orientation (the eastern tiles are mirrored
 where the specification mirrors the western ones); clock trees, routing, views
 from the routed tile, flat timing, IR drop and sign-off are not run.
 
+## Known weaknesses
+
+- Four mutants of the draw survive at the block level: held read data of the
+  history and capture RAM wrappers (mutants 18, 21, 98) and one extra capture
+  read (91). The core side takes memory data only in the cycle after its own
+  read of that RAM, so the held copy never reaches an output in functional
+  mode. An SBY property supported this, but it modelled the clock gates as
+  always open, so it is not a complete proof and was not committed.
+- The `track_oblique` case reaches survivor 7 through one sample chosen so that
+  the flipped power mean lands next to a rounding step. A change of the model
+  before that cycle can move it.
+- The model-free decision checks of the directed runs cover only M = I,
+  r = 256 and θ = 0. Tracking, phase loops and flips are covered by the
+  model-compared cases.
+- g2, g3 and d never saturate from the ports in any case, so their clamps are
+  covered only by the model's directed tests.
+
 ## Running
 
 The test command, which CI runs:
