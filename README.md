@@ -8,7 +8,7 @@ derotates its lane's Stokes vector, rebuilds the field, corrects its phase, slic
 16QAM and adds its share of the tracking statistics to sums that ripple towards
 the controller, which steers the rotation with a constant-modulus law.
 
-![Placed block, run T1](runs/moosomin_svr/place_t1.png)
+![Placed block, run T2](runs/moosomin_svr/place_t2.png)
 
 The design is described in `doc/specification.rst` (function, formats, pipelines,
 clocks, resets, floorplan and sizes), `doc/interface.rst` (ports, register map and
@@ -26,19 +26,24 @@ signed off. The table gives each target against the latest measured figure.
 |---|---|---|---|
 | throughput | 1.0 symbol per lane per cycle | 1.0 (`bench_lane_symbols_per_cycle`) | signoff bench, f718857 |
 | tracking loop | at most 32 cycles | 28 at LANES = 16, 24 at 12 | `tests/bench/loop_latency.sh`, 07da03a |
-| tile setup at SS after placement | WNS at least −50 ps | −34.0 ps, ideal clocks | L9, 94c172b |
-| block setup at SS after placement | WNS at least −50 ps | −89.1 ps, ideal clocks (open) | T1, bd2a41a |
-| SLVT share | at most 28 % | tile 22.3 %, block 16.1 % | L9, T1 |
-| tile utilization | 58 % | 58.0 % at the floorplan, 63.1 % placed | L9 |
-| channels between tiles | at most 10 um | 3.98 to 4.03 um | T1 |
+| tile setup at SS after placement | WNS at least −50 ps | −46.1 ps, ideal clocks | L10, 649e770 |
+| block setup at SS after placement | WNS at least −50 ps | −73.9 ps, ideal clocks (open) | T2, 649e770 |
+| SLVT share | at most 28 % | tile 22.5 %, block 17.6 % | L10, T2 |
+| tile utilization | 58 % | 58.0 % at the floorplan, 63.0 % placed | L10 |
+| channels between tiles | at most 10 um | 3.98 to 4.03 um | T2 |
+| floorplan and scan targets | tile and block checks | 10 of 10 and 8 of 8 pass | L10, T2 |
 | cells | tile 52,000, controller 28,000 (ceilings) | tile 15,316, controller 32,555 | L9, T1 |
 | coverage and mutants | signoff bars | pass at both levels | signoff coverage,mutants |
 | insertion delay, skew, IR drop, hold, DRC, LVS | see the limits | not measured yet | |
 
-Open items: the block's placed setup misses by 89 ps in the tracker's arithmetic;
-the floorplan check fails on tile orientation (the eastern tiles are mirrored
-where the specification mirrors the western ones); clock trees, routing, views
-from the routed tile, flat timing, IR drop and sign-off are not run.
+Open items: the block's placed setup misses by 74 ps, all in the tracker's
+single-cycle arithmetic (means, state update, steering products), which needs
+RTL pipelining; the tile misses by 46 ps on its θ update. The tile has been
+routed once with no DRC or antenna violation, but its finish stage (fill,
+GDS) stops on missing fill cells, so there is no GDS, no routed view and no
+full sign-off run at either level. Flat timing, IR drop, the clock trees'
+insertion and skew against their limits, the four-state reset simulation and
+the scan shift simulation are not run.
 
 ## Known weaknesses
 
