@@ -19,40 +19,33 @@ module svr_lane_theta (
   // t_j = (phase_j[7:0] - theta[15:8]) + 256 * s_j with a small step s_j
   // that follows from the quadrants of the reference, the term and theta.
   // theta + a * 2^s is formed as ((theta >> s) + a) << s with the low s bits
-  // kept, s = 7 - g, and 256 * (theta >> s) + K * T + 128 is summed in one
-  // carry-save tree, so one adder closes the loop. 26 bits keep the result
-  // exact modulo 2^18.
+  // kept, s = 7 - g, and 256 * (theta >> s) + K * T + 128 is summed in carry-save
+  // form, so one adder closes the loop. 26 bits keep the result exact modulo 2^18.
+  //
+  // The neighbour terms arrive late from the pins. Each window of valid terms
+  // therefore has a sum of its own, the steps are chosen among candidates by
+  // the late compares, and the valid bits pick one sum just before the adder.
   localparam int WIDTH = 26;
 
   typedef logic [WIDTH-1:0] word_t;
 
-  // Window of valid terms
   logic [17:0] theta;
   logic [2:0]  shift;
+  logic [7:0]  outer;
+  logic [9:0]  inner;
   logic        valid_outer;
   logic        valid_inner;
-  logic        three;
-  logic        two;
 
   assign theta_high  = theta[17:8];
   assign shift       = ~phase_gain;
+  assign outer       = phase_from_outer[7:0];
+  assign inner       = phase_from_inner[9:0];
   assign valid_outer = phase_from_outer[10];
   assign valid_inner = phase_from_inner[10];
-  assign three       = valid_outer && valid_inner;
-  assign two         = valid_outer != valid_inner;
 
-  // Quadrant steps, reference = inner term if valid, else own term
-  function automatic logic signed [1:0] turn(input logic [7:0] term, input logic [7:0] reference);
-    logic signed [8:0] difference;
-    difference = $signed({1'b0, term}) - $signed({1'b0, reference});
-    if (difference < -9'sd128) begin
-      return 2'sd1;
-    end
-    if (difference > 9'sd127) begin
-      return -2'sd1;
-    end
-    return 2'sd0;
-  endfunction
+  // ==========================================================================
+  // Quadrant steps
+  // ==========================================================================
 
   function automatic logic signed [2:0] step(input logic [1:0] quadrant, input logic below);
     case (quadrant)
@@ -63,100 +56,213 @@ module svr_lane_theta (
     endcase
   endfunction
 
-  // The turns come late, so each step is formed for all three turns and chosen after.
-  function automatic logic signed [2:0] turned(input logic [1:0] quadrant, input logic below,
-                                               input logic signed [1:0] direction);
-    case (direction)
-      2'sd1:   return step(quadrant + 2'd1, below);
-      -2'sd1:  return step(quadrant - 2'd1, below);
-      default: return step(quadrant, below);
-    endcase
+  // The low-byte difference lies beyond -128 or 127 only when the top bits
+  // differ and the low seven bits compare the same way, so a seven-bit compare
+  // decides the turn.
+  function automatic logic signed [1:0] turn(input logic [7:0] term, input logic [7:0] reference);
+    logic above;
+    above = term[6:0] >= reference[6:0];
+    if (!term[7] && reference[7] && !above) begin
+      return 2'sd1;
+    end
+    if (term[7] && !reference[7] && above) begin
+      return -2'sd1;
+    end
+    return 2'sd0;
   endfunction
 
-  logic [9:0]        reference;
-  logic [1:0]        quadrant;
-  logic signed [1:0] turn_own;
-  logic signed [1:0] turn_outer;
+  function automatic logic signed [3:0] steps_for(input logic signed [2:0] fixed, input logic [1:0] quadrant,
+                                                   input logic [1:0] direction, input logic below);
+    return 4'(fixed) + 4'(step(quadrant + direction, below));
+  endfunction
+
+  // Quadrants and compares
+  logic [1:0]        quadrant_own;
+  logic [1:0]        quadrant_inner;
+  logic              below_own;
+  logic              below_outer;
+  logic              below_inner;
+  logic signed [1:0] turn_outer_own;
+  logic signed [1:0] turn_own_inner;
+  logic signed [1:0] turn_outer_inner;
   logic signed [2:0] step_own;
-  logic signed [2:0] step_outer;
-  logic signed [2:0] step_inner;
-  logic signed [3:0] steps;
 
-  assign reference  = valid_inner ? phase_from_inner[9:0] : phase;
-  assign quadrant   = reference[9:8] - theta_high[9:8];
-  assign turn_own   = valid_inner ? turn(phase[7:0], reference[7:0]) : 2'sd0;
-  assign turn_outer = turn(phase_from_outer[7:0], reference[7:0]);
-  assign step_own   = turned(quadrant, phase[7:0] < theta_high[7:0], turn_own);
-  assign step_outer = valid_outer ? turned(quadrant, phase_from_outer[7:0] < theta_high[7:0], turn_outer) : 3'sd0;
-  assign step_inner = valid_inner ? step(quadrant, phase_from_inner[7:0] < theta_high[7:0]) : 3'sd0;
-  assign steps      = 4'(step_own) + 4'(step_outer) + 4'(step_inner);
+  assign quadrant_own     = phase[9:8] - theta[17:16];
+  assign quadrant_inner   = inner[9:8] - theta[17:16];
+  assign below_own        = phase[7:0] < theta[15:8];
+  assign below_outer      = outer < theta[15:8];
+  assign below_inner      = inner[7:0] < theta[15:8];
+  assign turn_outer_own   = turn(outer, phase[7:0]);
+  assign turn_own_inner   = turn(phase[7:0], inner[7:0]);
+  assign turn_outer_inner = turn(outer, inner[7:0]);
+  assign step_own         = step(quadrant_own, below_own);
 
-  // K * phase[7:0] as shifted copies, K = 85 (bits 6 4 2 0), 128 or 256
-  function automatic logic [3:0][WIDTH-1:0] copies(input logic [7:0] term, input logic valid,
-                                                   input logic thirds, input logic halves);
-    word_t base;
-    base = valid ? word_t'(term) : '0;
-    return {thirds ? base : '0, thirds ? base << 2 : '0, thirds ? base << 4 : '0,
-            thirds ? base << 6 : halves ? base << 7 : base << 8};
-  endfunction
+  // Step sums for each turn (-1, 0, +1) and compare result of the late term
+  logic [2:0][1:0][3:0] outer_pair_choices;
+  logic [2:0][1:0][3:0] inner_pair_choices;
+  logic [2:0][1:0][3:0] outer_three_choices;
 
-  logic [3:0][WIDTH-1:0] own;
-  logic [3:0][WIDTH-1:0] outer;
-  logic [3:0][WIDTH-1:0] inner;
+  for (genvar t = 0; t < 3; t++) begin : g_turn
+    for (genvar b = 0; b < 2; b++) begin : g_below
+      localparam logic [1:0] DIRECTION = 2'(t - 1);
+      localparam logic       BELOW     = b == 1;
 
-  assign own   = copies(phase[7:0], 1'b1, three, two);
-  assign outer = copies(phase_from_outer[7:0], valid_outer, three, two);
-  assign inner = copies(phase_from_inner[7:0], valid_inner, three, two);
-
-  // Angle terms: -n * K * theta[15:8] (n * K = 256, or 255 for three terms),
-  // 256 * (theta >> s), and the own term's lowest copy in the free low byte
-  word_t angle;
-  word_t kept;
-
-  assign angle = {10'h3ff, ~theta_high[7:0], own[3][7:0]};
-  assign kept  = {theta >> shift, three ? theta_high[7:0] : 8'd0};
-
-  // Late term 256 * K * steps, with the rounding half and the 256 that
-  // completes the negated angle
-  word_t late;
-
-  always_comb begin
-    case ({three, two})
-      2'b10:   late = word_t'(384) + word_t'(steps) * word_t'(21760);
-      2'b01:   late = word_t'(384) + word_t'(steps) * word_t'(32768);
-      default: late = word_t'(384) + word_t'(steps) * word_t'(65536);
-    endcase
+      assign outer_pair_choices[t][b]  = steps_for(step_own, quadrant_own, DIRECTION, BELOW);
+      assign inner_pair_choices[t][b]  = steps_for(step(quadrant_inner, BELOW), quadrant_inner, DIRECTION, below_own);
+      assign outer_three_choices[t][b] = steps_for(3'sd0, quadrant_inner, DIRECTION, BELOW);
+    end
   end
 
-  // Carry-save tree of the early terms, then the late term
-  logic [12:0][WIDTH-1:0] early;
-  logic [2:0][WIDTH-1:0]  final_terms;
-  word_t                  early_sum;
-  word_t                  early_carry;
-  word_t                  final_sum;
-  word_t                  final_carry;
+  // Late choice by turn and compare
+  function automatic logic [3:0] pick(input logic [2:0][1:0][3:0] choices, input logic signed [1:0] direction,
+                                      input logic below);
+    case (direction)
+      2'sd1:   return choices[2][below];
+      -2'sd1:  return choices[0][below];
+      default: return choices[1][below];
+    endcase
+  endfunction
 
-  assign early = {inner, outer, own[2:0], angle, kept};
+  logic signed [3:0] steps_outer_pair;
+  logic signed [3:0] steps_inner_pair;
+  logic signed [3:0] steps_outer_three;
 
-  svr_lane_csa #(
-      .COUNT (13),
-      .WIDTH (WIDTH)
-  ) early_tree (
-      .operand (early),
-      .sum     (early_sum),
-      .carry   (early_carry)
-  );
+  assign steps_outer_pair  = pick(outer_pair_choices, turn_outer_own, below_outer);
+  assign steps_inner_pair  = pick(inner_pair_choices, turn_own_inner, below_inner);
+  assign steps_outer_three = pick(outer_three_choices, turn_outer_inner, below_outer);
 
-  assign final_terms = {late, early_carry, early_sum};
+  // ==========================================================================
+  // Sums of each window
+  // ==========================================================================
+
+  // Own term alone
+  word_t             kept;
+  logic signed [9:0] difference_own;
+  word_t             own_alone;
+
+  assign kept           = (word_t'(theta) >> shift) << 8;
+  assign difference_own = phase - theta_high;
+  assign own_alone      = word_t'(difference_own) << 8;
+
+  // Pairs, K = 128
+  // The constant 384, the rounding half and the 256 that completes the
+  // negated angle, rides in free bits 6 and 7 of the words.
+  logic [2:0][WIDTH-1:0] pair_terms;
+  word_t                 pair_sum;
+  word_t                 pair_carry;
+  word_t                 outer_pair;
+  word_t                 inner_pair;
+
+  assign pair_terms = {{10'h3ff, ~theta[15:8], 8'h80}, {theta >> shift, 8'h80},
+                       word_t'({phase[7:0], 7'h40})};
 
   svr_lane_csa #(
       .COUNT (3),
       .WIDTH (WIDTH)
-  ) final_tree (
-      .operand (final_terms),
-      .sum     (final_sum),
-      .carry   (final_carry)
+  ) pair_tree (
+      .operand (pair_terms),
+      .sum     (pair_sum),
+      .carry   (pair_carry)
   );
+
+  assign outer_pair = (word_t'(steps_outer_pair) << 15) | word_t'({outer, 7'h40});
+  assign inner_pair = (word_t'(steps_inner_pair) << 15) | word_t'({inner[7:0], 7'h40});
+
+  logic [2:0][WIDTH-1:0] outer_final;
+  logic [2:0][WIDTH-1:0] inner_final;
+  word_t                 outer_sum;
+  word_t                 outer_carry;
+  word_t                 inner_sum;
+  word_t                 inner_carry;
+
+  assign outer_final = {outer_pair, pair_carry, pair_sum};
+  assign inner_final = {inner_pair, pair_carry, pair_sum};
+
+  svr_lane_csa #(
+      .COUNT (3),
+      .WIDTH (WIDTH)
+  ) outer_tree (
+      .operand (outer_final),
+      .sum     (outer_sum),
+      .carry   (outer_carry)
+  );
+
+  svr_lane_csa #(
+      .COUNT (3),
+      .WIDTH (WIDTH)
+  ) inner_tree (
+      .operand (inner_final),
+      .sum     (inner_sum),
+      .carry   (inner_carry)
+  );
+
+  // Three terms, K = 85
+  // 85 * phase[7:0] is four copies at bits 0, 2, 4 and 6, less 255 * theta[15:8].
+  // The steps follow as 85 * 256 * steps, with the constant 384.
+  logic [12:0][WIDTH-1:0] three_terms;
+  word_t                  three_sum;
+  word_t                  three_carry;
+  logic [3:0][WIDTH-1:0]  three_final;
+  word_t                  inner_steps;
+  word_t                  outer_steps;
+  word_t                  three_total_sum;
+  word_t                  three_total_carry;
+
+  assign three_terms = {word_t'(outer) << 6, word_t'(outer) << 4, word_t'(outer) << 2, word_t'(outer),
+                        word_t'(inner[7:0]) << 6, word_t'(inner[7:0]) << 4, word_t'(inner[7:0]) << 2,
+                        word_t'(inner[7:0]), word_t'(phase[7:0]) << 6, word_t'(phase[7:0]) << 4,
+                        word_t'(phase[7:0]) << 2, {10'h3ff, ~theta[15:8], phase[7:0]},
+                        {theta >> shift, theta[15:8]}};
+
+  svr_lane_csa #(
+      .COUNT (13),
+      .WIDTH (WIDTH)
+  ) three_tree (
+      .operand (three_terms),
+      .sum     (three_sum),
+      .carry   (three_carry)
+  );
+
+  assign inner_steps = word_t'(384) + (word_t'(steps_inner_pair * 10'sd85) << 8);
+  assign outer_steps = word_t'(steps_outer_three * 10'sd85) << 8;
+  assign three_final = {outer_steps, inner_steps, three_carry, three_sum};
+
+  svr_lane_csa #(
+      .COUNT (4),
+      .WIDTH (WIDTH)
+  ) three_step_tree (
+      .operand (three_final),
+      .sum     (three_total_sum),
+      .carry   (three_total_carry)
+  );
+
+  // ==========================================================================
+  // Window select and update
+  // ==========================================================================
+
+  word_t sum;
+  word_t carry;
+
+  always_comb begin
+    case ({valid_inner, valid_outer})
+      2'b11: begin
+        sum   = three_total_sum;
+        carry = three_total_carry;
+      end
+      2'b10: begin
+        sum   = inner_sum;
+        carry = inner_carry;
+      end
+      2'b01: begin
+        sum   = outer_sum;
+        carry = outer_carry;
+      end
+      default: begin
+        sum   = kept;
+        carry = own_alone;
+      end
+    endcase
+  end
 
   // L9 update behind the clock gate
   word_t       total;
@@ -165,7 +271,7 @@ module svr_lane_theta (
   logic        update;
   logic        theta_clock;
 
-  assign total      = final_sum + final_carry;
+  assign total      = sum + carry;
   assign low_mask   = ~(18'h3ffff << shift);
   assign theta_next = (18'(total >> 8) << shift) | (theta & low_mask);
   assign update     = valid_l8 && phase_enable;
