@@ -22,6 +22,7 @@
   "rtl/svr_lane_table.sv",
   "rtl/svr_lane_theta.sv",
   "rtl/svr_means.sv",
+  "rtl/svr_prefix_adder.sv",
   "rtl/svr_ram_256x128.sv",
   "rtl/svr_ram_256x64.sv",
   "rtl/svr_regfile.sv",

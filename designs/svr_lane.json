@@ -40,6 +40,7 @@
    "rtl/svr_frame.sv",
    "rtl/svr_history.sv",
    "rtl/svr_means.sv",
+   "rtl/svr_prefix_adder.sv",
    "rtl/svr_ram_256x128.sv",
    "rtl/svr_ram_256x64.sv",
    "rtl/svr_regfile.sv",

@@ -346,8 +346,9 @@ step is applied only while TRACK_EN is set, the tracker has settled (1,024
 cycles after the core reset) and no flip hold-off runs.
 
 φ2 and φ3 lie in [−65535, 65536], which takes 18 bits. C3 multiplies the
-steps that C2 holds with the coefficients that C5 holds, and C4 adds the
-result of C3 one edge later. The enable is read at the C4 edge: TRACK_EN
+steps that C2 holds with the coefficients that C5 holds. It registers each
+ΔR_ic as a carry-save pair of sum and carry words, which C4 resolves and
+adds one edge later. The result is the same as with a single product word. The enable is read at the C4 edge: TRACK_EN
 from the register file, since_reset = 1024 and a hold-off count of zero.
 
 5.4 Flip

@@ -222,14 +222,18 @@ module svr_frame (
   // Shared multiplier, registered at input and output
   // ==========================================================================
 
-  // The product is formed in two stages, the halves of operand b first.
+  // The product is formed in two stages, a carry-save tree of the Booth rows
+  // of operand a first and then the final add.
   control_t           control_multiply;
   control_t           control_partial;
   control_t           control_product;
   logic signed [16:0] multiply_a;
   logic signed [19:0] multiply_b;
-  logic signed [27:0] partial_low;
-  logic signed [26:0] partial_high;
+  logic [9:0][36:0]   partial_operand;
+  logic [36:0]        tree_sum;
+  logic [36:0]        tree_carry;
+  logic [36:0]        partial_sum;
+  logic [36:0]        partial_carry;
   logic signed [36:0] product;
   logic               operand_clk;
   logic               partial_clk;
@@ -264,13 +268,33 @@ module svr_frame (
     multiply_b <= operand_b;
   end
 
+  svr_lane_booth #(
+      .MULTIPLICAND (20),
+      .MULTIPLIER   (18),
+      .WIDTH        (37)
+  ) booth (
+      .multiplicand (multiply_b),
+      .multiplier   (18'(multiply_a)),
+      .negate       (1'b0),
+      .operand      (partial_operand)
+  );
+
+  svr_lane_csa #(
+      .COUNT (10),
+      .WIDTH (37)
+  ) tree (
+      .operand (partial_operand),
+      .sum     (tree_sum),
+      .carry   (tree_carry)
+  );
+
   always_ff @(posedge partial_clk) begin
-    partial_low  <= 28'(multiply_a) * signed'({18'd0, multiply_b[9:0]});
-    partial_high <= 27'(multiply_a) * 27'(signed'(multiply_b[19:10]));
+    partial_sum   <= tree_sum;
+    partial_carry <= tree_carry;
   end
 
   always_ff @(posedge product_clk) begin
-    product <= (37'(partial_high) <<< 10) + 37'(partial_low);
+    product <= partial_sum + partial_carry;
   end
 
   always_ff @(posedge clk) begin
@@ -324,8 +348,18 @@ module svr_frame (
     end
   end
 
-  assign base    = control_product.first ? start_value : accumulator;
-  assign partial = error_op ? (base - product[28:0]) : (base + product[28:0]);
+  assign base = control_product.first ? start_value : accumulator;
+
+  // E subtracts the product as its inverse plus a carry-in.
+  svr_prefix_adder #(
+      .WIDTH (29)
+  ) accumulate_adder (
+      .a         (base),
+      .b         (product[28:0] ^ {29{error_op}}),
+      .carry_in  (error_op),
+      .sum       (partial),
+      .carry_out ()
+  );
 
   svr_clock_gate accumulate_gate (
       .clk         (clk),

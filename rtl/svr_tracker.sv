@@ -63,7 +63,7 @@ module svr_tracker (
   // C1 sums of the halves
   // ==========================================================================
 
-  logic [4:0]         lane_count;
+  logic [2:0][4:0]    lane_count;
   logic [11:0]        s0_sum;
   logic signed [15:0] p_sum;
   logic signed [15:0] g2_sum;
@@ -73,19 +73,30 @@ module svr_tracker (
   // Zero until the tiles' sums are flushed after the reset
   always_ff @(posedge clk) begin
     if (sum_flush) begin
-      lane_count <= '0;
-      s0_sum     <= '0;
-      p_sum      <= '0;
-      g2_sum     <= '0;
-      g3_sum     <= '0;
-      d_sum      <= '0;
+      s0_sum <= '0;
+      p_sum  <= '0;
+      g2_sum <= '0;
+      g3_sum <= '0;
+      d_sum  <= '0;
     end else begin
-      lane_count <= 5'(c0_west[3:0]) + 5'(c0_east[3:0]);
-      s0_sum     <= 12'(c0_west[19:4] + c0_east[19:4]);
-      p_sum      <= c0_west[35:20] + c0_east[35:20];
-      g2_sum     <= c0_west[51:36] + c0_east[51:36];
-      g3_sum     <= c0_west[67:52] + c0_east[67:52];
-      d_sum      <= c0_west[83:68] + c0_east[83:68];
+      s0_sum <= 12'(c0_west[19:4] + c0_east[19:4]);
+      p_sum  <= c0_west[35:20] + c0_east[35:20];
+      g2_sum <= c0_west[51:36] + c0_east[51:36];
+      g3_sum <= c0_west[67:52] + c0_east[67:52];
+      d_sum  <= c0_west[83:68] + c0_east[83:68];
+    end
+  end
+
+  // Each mean has its own copy of n, kept apart in synthesis, because n fans
+  // out to all the Booth rows of a mean.
+  for (genvar index = 0; index < 3; index++) begin : g_count
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (sum_flush) begin
+        lane_count[index] <= '0;
+      end else begin
+        lane_count[index] <= 5'(c0_west[3:0]) + 5'(c0_east[3:0]);
+      end
     end
   end
 
@@ -94,11 +105,13 @@ module svr_tracker (
   // ==========================================================================
 
   logic [6:0]         holdoff;
+  logic               holdoff_clear;
   logic               flip;
   logic [9:0]         mean_pm;
   logic [9:0]         mean_qm;
-  logic               spread_high;
-  logic signed [28:0] steer_product [12];
+  logic [2:0]         spread_high;
+  logic [35:0]        rotation_sum [9];
+  logic [35:0]        rotation_carry [9];
   logic signed [19:0] ortho_step [9];
   logic [11:0]        reciprocal;
 
@@ -112,7 +125,7 @@ module svr_tracker (
       .d_sum       (d_sum),
       .mean_shift  (mean_shift),
       .flip_shift  (flip_shift),
-      .hold        (holdoff != 7'd0),
+      .hold        (!holdoff_clear),
       .flip        (flip),
       .pm          (mean_pm),
       .qm          (mean_qm),
@@ -120,14 +133,15 @@ module svr_tracker (
   );
 
   svr_steering steering (
-      .clk           (clk),
-      .g2_sum        (g2_sum),
-      .g3_sum        (g3_sum),
-      .pm            (mean_pm),
-      .qm            (mean_qm),
-      .tracker_gain  (tracker_gain),
-      .bus_matrix    (bus_matrix),
-      .steer_product (steer_product)
+      .clk            (clk),
+      .g2_sum         (g2_sum),
+      .g3_sum         (g3_sum),
+      .pm             (mean_pm),
+      .qm             (mean_qm),
+      .tracker_gain   (tracker_gain),
+      .bus_matrix     (bus_matrix),
+      .rotation_sum   (rotation_sum),
+      .rotation_carry (rotation_carry)
   );
 
   svr_frame frame (
@@ -146,23 +160,10 @@ module svr_tracker (
   // C4 tracker state
   // ==========================================================================
 
+  logic [8:0]         steer_clear;
+  logic [8:0]         ortho_apply;
   logic               steer_enable;
-  logic               ortho_apply;
   logic signed [23:0] state [9];
-
-  // Three-to-two carry-save adder, {carry, sum}
-  function automatic logic [71:0] carry_save(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c);
-    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
-  endfunction
-
-  assign steer_enable = track_enable && settled && (holdoff == 7'd0);
-
-  // Frame cycle 63, one register ahead to spare the decode
-  always_ff @(posedge clk) begin
-    ortho_apply <= !reset && (frame_cycle == 6'd62);
-  end
-
-  assign flip = steer_enable && spread_high;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -176,58 +177,104 @@ module svr_tracker (
     end
   end
 
-  // Rows 1 and 3 turn at a flip.
+  // A zero hold-off count, registered with the count
+  (* keep *)
+  always_ff @(posedge clk) begin
+    holdoff_clear <= reset || (!flip && (holdoff[6:1] == '0));
+  end
+
+  // Each state entry has its own copies of the zero count and of frame cycle
+  // 63, kept apart in synthesis, so that neither enable reaches the entry's
+  // gates through a deep buffer tree.
+  for (genvar entry = 0; entry < 9; entry++) begin : g_enable
+    (* keep *)
+    always_ff @(posedge clk) begin
+      steer_clear[entry] <= reset || (!flip && (holdoff[6:1] == '0));
+      ortho_apply[entry] <= !reset && (frame_cycle == 6'd62);
+    end
+  end
+
+  assign steer_enable = track_enable && settled && holdoff_clear;
+  assign flip         = steer_enable && spread_high[0];
+
+  // Rows 1 and 3 turn at a flip. Entries 0 to 4 and 5 to 8 take the flip from
+  // a flip test of their own.
   for (genvar entry = 0; entry < 9; entry++) begin : g_state
     localparam logic signed [23:0] IDENTITY = (entry % 4 == 0) ? 24'sd4194304 : 24'sd0;
     localparam bit                 TURNED   = (entry / 3) != 1;
-    localparam int                 COLUMN   = entry % 3;
+    localparam int                 TEST     = (entry < 5) ? 1 : 2;
 
-    logic [35:0]        base;
-    logic [35:0]        ortho_term;
-    logic signed [35:0] total;
+    logic               enable;
+    logic               turn;
+    logic [3:0][35:0]   operand;
+    logic [35:0]        steered_sum;
+    logic [35:0]        steered_carry;
+    logic [35:0]        sum;
+    logic [35:0]        carry;
+    logic [32:0]        low;
+    logic               low_carry;
+    logic [2:0]         high [2];
+    logic [1:0]         below;
+    logic [1:0]         above;
+    logic [23:0]        limit;
+    logic [23:0]        next;
     logic signed [24:0] negated;
 
     // M + round(dR / 2^10) + dO as one sum with a single carry chain, sat_24.
-    // The rounding half and the carry-ins of inverted terms sit in free low bits.
-    assign base       = (36'(state[entry]) << 10) | 36'd512;
-    assign ortho_term = ortho_apply ? (36'(ortho_step[entry]) << 10) : 36'd0;
+    // The rounding half sits in the free low bits of M. Without the steering
+    // step the sum is M and dO alone, so the enable selects the adder's inputs
+    // after the tree rather than gating the step ahead of it.
+    assign operand[0] = (36'(state[entry]) << 10) | 36'd512;
+    assign operand[1] = ortho_apply[entry] ? (36'(ortho_step[entry]) << 10) : 36'd0;
+    assign operand[2] = rotation_sum[entry];
+    assign operand[3] = rotation_carry[entry];
 
-    // Row 1 steps by minus both of its products, rows 2 and 3 by their own.
-    if (entry < 3) begin : g_row1
-      logic [35:0] first_term;
-      logic [35:0] second_term;
-      logic [71:0] first;
-      logic [71:0] second;
+    svr_lane_csa #(
+        .COUNT (4),
+        .WIDTH (36)
+    ) tree (
+        .operand (operand),
+        .sum     (steered_sum),
+        .carry   (steered_carry)
+    );
 
-      assign first_term  = steer_enable ? ~36'(steer_product[COLUMN]) : '1;
-      assign second_term = steer_enable ? ~36'(steer_product[3 + COLUMN]) : '1;
-      assign first       = carry_save(base, first_term, second_term);
-      assign second      = carry_save(first[35:0], first[71:36], ortho_term | 36'd2);
-      assign total       = signed'(second[35:0] + second[71:36]) >>> 10;
-    end else begin : g_rows
-      logic [35:0] own_term;
-      logic [71:0] first;
+    assign enable = track_enable && settled && steer_clear[entry];
+    assign turn   = enable && spread_high[TEST];
+    assign sum    = enable ? steered_sum : operand[0];
+    assign carry  = enable ? steered_carry : operand[1];
 
-      assign own_term = steer_enable ? 36'(steer_product[3 + entry]) : '0;
-      assign first    = carry_save(base, own_term, ortho_term);
-      assign total    = signed'(first[35:0] + first[71:36]) >>> 10;
+    // Bits 35:10 form the new entry, as dR is exact modulo 2^36. The saturation
+    // test of bits 35:33 is made for either carry into them, and the carry out
+    // of the low part picks one.
+    svr_prefix_adder #(
+        .WIDTH (33)
+    ) adder (
+        .a         (sum[32:0]),
+        .b         (carry[32:0]),
+        .carry_in  (1'b0),
+        .sum       (low),
+        .carry_out (low_carry)
+    );
+
+    for (genvar carry_in = 0; carry_in < 2; carry_in++) begin : g_high
+      assign high[carry_in]  = sum[35:33] + carry[35:33] + 3'(carry_in);
+      assign below[carry_in] = high[carry_in][2] && !(&high[carry_in]);
+      assign above[carry_in] = !high[carry_in][2] && (|high[carry_in]);
     end
 
+    assign limit   = below[low_carry] ? 24'h800000 : 24'h7FFFFF;
+    assign next    = (below[low_carry] || above[low_carry]) ? limit : {high[low_carry][0], low[32:10]};
     assign negated = -25'(state[entry]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         state[entry] <= IDENTITY;
-      end else if (flip) begin
+      end else if (turn) begin
         if (TURNED) begin
           state[entry] <= (!negated[24] && negated[23]) ? 24'sh7FFFFF : negated[23:0];
         end
-      end else if (total[35] && !(&total[34:23])) begin
-        state[entry] <= 24'sh800000;
-      end else if (!total[35] && (|total[34:23])) begin
-        state[entry] <= 24'sh7FFFFF;
       end else begin
-        state[entry] <= total[23:0];
+        state[entry] <= next;
       end
     end
   end

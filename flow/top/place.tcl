@@ -15,6 +15,12 @@ set reports $::env(TOP_REPORTS)
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup is repaired with 20 ps of margin, since the tracker's worst paths moved by tens of ps
+# between floorplans and the clock tree adds its own skew.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -87,25 +87,25 @@ module arith_tb;
   logic [9:0]         steer_qm = '0;
   logic [3:0]         tracker_gain = '0;
   logic [107:0]       steer_matrix = '0;
-  logic signed [28:0] steer_product [12];
+  logic [35:0]        rotation_sum [9];
+  logic [35:0]        rotation_carry [9];
   logic signed [29:0] rotation_step [9];
 
-  // The module's products carry -phi, as the state update takes them.
-  for (genvar column = 0; column < 3; column++) begin : g_column
-    assign rotation_step[column]     = -(30'(steer_product[column]) + 30'(steer_product[3 + column]));
-    assign rotation_step[3 + column] = 30'(steer_product[6 + column]);
-    assign rotation_step[6 + column] = 30'(steer_product[9 + column]);
+  // The module leaves each product in carry-save form.
+  for (genvar entry = 0; entry < 9; entry++) begin : g_rotation
+    assign rotation_step[entry] = 30'(rotation_sum[entry] + rotation_carry[entry]);
   end
 
   svr_steering steering (
-      .clk           (clk),
-      .g2_sum        (g2_sum),
-      .g3_sum        (g3_sum),
-      .pm            (steer_pm),
-      .qm            (steer_qm),
-      .tracker_gain  (tracker_gain),
-      .bus_matrix    (steer_matrix),
-      .steer_product (steer_product)
+      .clk            (clk),
+      .g2_sum         (g2_sum),
+      .g3_sum         (g3_sum),
+      .pm             (steer_pm),
+      .qm             (steer_qm),
+      .tracker_gain   (tracker_gain),
+      .bus_matrix     (steer_matrix),
+      .rotation_sum   (rotation_sum),
+      .rotation_carry (rotation_carry)
   );
 
   // The products of step n use step n's matrix one cycle after its gradients.
@@ -143,7 +143,7 @@ module arith_tb;
   logic               flip = 1'b0;
   logic [9:0]         pm;
   logic [9:0]         qm;
-  logic               spread_high;
+  logic [2:0]         spread_high;
   int                 spread_high_count = 0;
   int                 spread_floor_count = 0;
 
@@ -151,7 +151,7 @@ module arith_tb;
       .clk         (clk),
       .reset       (reset),
       .scan_en     (1'b0),
-      .lane_count  (lane_count),
+      .lane_count  ({3{lane_count}}),
       .s0_sum      (s0_sum),
       .p_sum       (p_sum),
       .d_sum       (d_sum),
@@ -173,8 +173,8 @@ module arith_tb;
         expect_equal($sformatf("means cycle %0d Dm_x", cycle - 1), 64'(means.dm_x), 64'(signed'(mean_vector[cycle - 1][100 +: 24])));
         expect_equal($sformatf("means cycle %0d Pm", cycle - 1), 64'(pm), 64'(mean_vector[cycle - 1][124 +: 10]));
         expect_equal($sformatf("means cycle %0d Qm", cycle - 1), 64'(qm), 64'(mean_vector[cycle - 1][134 +: 10]));
-        expect_equal($sformatf("means cycle %0d flip test", cycle - 1), 64'(spread_high), 64'(mean_vector[cycle - 1][144]));
-        spread_high_count += int'(spread_high);
+        expect_equal($sformatf("means cycle %0d flip test", cycle - 1), 64'(spread_high), 64'({3{mean_vector[cycle - 1][144]}}));
+        spread_high_count += int'(spread_high[0]);
         spread_floor_count += int'(means.dm_x == -24'sd8388608);
       end
       if (cycle < MEAN_CYCLES) begin
