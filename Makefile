@@ -264,13 +264,13 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def $(LANE_BUILD)/klayout.lyt flow/
 
 $(LANE_BUILD)/views/$(LANE).lef: $(LANE_BUILD)/final.odb flow/lane/abstract.tcl | $(LANE_BUILD)/views
 	$(call run,$(LANE_LOGS)/abstract.log,LANE_DB_IN=$< LANE_VIEW_OUT=$@ \
-	  $(OPENROAD) -no_splash -exit flow/lane/abstract.tcl)
+	  $(LANE_RUN) $(OPENROAD) -no_splash -exit flow/lane/abstract.tcl)
 
 # One corner a session
 $(LANE_BUILD)/views/$(LANE)_%.lib: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/lane/timing_model.tcl \
     $(LANE_VIEW_SDC) | $(LANE_BUILD)/views
 	$(call run,$(LANE_LOGS)/timing_model_$*.log,CORNERS=$* LANE_DB_IN=$< LANE_SPEF=$(LANE_BUILD)/final.spef \
-	  LANE_VIEW_OUT=$@ $(OPENROAD) -no_splash -exit flow/lane/timing_model.tcl)
+	  LANE_VIEW_OUT=$@ $(LANE_RUN) $(OPENROAD) -no_splash -exit flow/lane/timing_model.tcl)
 
 # ----------------------------------------------------------------------------
 # Sign-off and pictures

@@ -59,6 +59,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["phase_from_outer[8]", "phase_from_outer[9]"]
+reason = "the angle update takes its quadrant from the inner neighbour's phase term or its own, so the outer term enters with its low byte and valid bit only"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -9,8 +9,8 @@ import pya
 # Routing layers, lowest first, as GDS layer, fill and frame colour
 LAYERS = [
     ("M2", 20, 0x9fc5e8, 0x6fa8dc),
-    ("M3", 30, 0xb6d7a8, 0x93c47d),
-    ("M4", 40, 0xf9cb9c, 0xf6b26b),
+    ("M3", 30, 0xffe599, 0xf1c232),
+    ("M4", 40, 0xb4a7d6, 0x8e7cc3),
     ("M5", 50, 0xd9534f, 0xd9534f),
     ("M6", 60, 0x3c9a48, 0x3c9a48),
 ]

@@ -34,10 +34,11 @@ check_supplies
 write_db $::env(LANE_DB_OUT)
 write_def $::env(LANE_DEF_OUT)
 
+# Netlist without fill and taps
 set physical {}
-foreach master [[ord::get_db] getLibs] {
-  foreach cell [$master getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$cell getName]]} { lappend physical [$cell getName] }
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical [$master getName] }
   }
 }
 write_verilog -remove_cells $physical $::env(LANE_NETLIST_OUT)
@@ -52,7 +53,7 @@ write_spef $::env(LANE_SPEF_OUT)
 read_spef $::env(LANE_SPEF_OUT)
 
 # Budgets against the extracted tree
-# The port loads are timed only once the parasitics are read after them.
+# Port loads set after the parasitics are timed only once these are read again.
 set ::clock_tree_built 1
 source flow/lane/constraints.tcl
 read_spef $::env(LANE_SPEF_OUT)

@@ -54,14 +54,13 @@ proc stage_summary {stage report_dir {extra {}}} {
       "register skew ps, $corner" [format %.1f [expr {$high - $low}]]
   }
 
-  # Cells by kind and Vt
+  # Cells, area and Vt
   set block     [ord::get_db_block]
   set dbu       [$block getDbUnitsPerMicron]
   set cell_area 0.0
   set all_area  0.0
   set cells     0
   set slvt      0
-  set buffers   0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -72,9 +71,6 @@ proc stage_summary {stage report_dir {extra {}}} {
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
-    if {[regexp {^(clkbuf|clkload|wire|hold|clone|split)} [$inst getName]] || [string match "*_cts_*" [$inst getName]]} {
-      incr buffers
-    }
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
