@@ -3,11 +3,11 @@ Run Table
 ===============
 
 Every run below is listed with the stage that it reached. Timing is setup at
-SS and hold at FF with estimated parasitics and ideal clocks up to placement,
-from the run's own reports. No run has been routed, so there is no overflow
-or DRC count yet. Runs L1 to L8 of the tile are described in
-``svr_lane/runs.rst``, and the records of the deciding runs are beside this
-table.
+SS and hold at FF, with estimated parasitics and ideal clocks up to placement
+and with extracted parasitics and the built clock tree after routing, from
+the run's own reports or, where named, from sign-off. Runs L1 to L8 of the
+tile are described in ``svr_lane/runs.rst``, and the records of the deciding
+runs are beside this table.
 
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 Run    Level         Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC count    Area (um²)   Record
@@ -16,10 +16,19 @@ L9     svr_lane      placement       −34.0     −364       −20.9      n/a  
 T1     moosomin_svr  placement       −89.1     −7,145     −5.9       n/a       n/a          4,570 cells  ``moosomin_svr/place_t1.rst``
 L10    svr_lane      placement       −46.1     −487       −20.3      n/a       n/a          n/a          ``svr_lane/l10_*.txt``
 T2     moosomin_svr  placement       −73.9     −4,210     −4.1       n/a       n/a          4,421 cells  ``moosomin_svr/t2_*.txt``
+B1     svr_lane      clock tree      −51.4     −616       +9.5       n/a       n/a          2,150.0      ``svr_lane/b1_clock_tree.rst``
+B2     svr_lane      GDS, sign-off   −54.0     −646       +7.8       0         0            2,145.3      ``svr_lane/b2_first_route.rst``
+B3     svr_lane      GDS, sign-off   −52.7     −632       +8.0       0         0            2,149.7      ``svr_lane/b3_make_signoff.rst``
+B4     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0            2,128.7      ``svr_lane/b4_rebuild_signoff.rst``
+T3     moosomin_svr  placement       +22.0     0          −6.2       n/a       n/a          4,699.0      ``moosomin_svr/place_t3.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
 has the same netlist as L9, so its 12 ps loss comes from the new placement.
 T2's netlist also carries the register-bridge change of S7, so it is not
-directly comparable with T1. The areas are standard-cell areas. The tile's die is 31.968 x 112.320 um and
-the block's 695.844 x 124.470 um.
+directly comparable with T1. B1 to B3 run the tile's back end on the
+netlist of L9 and B4 on the restructured angle update. T3 places the block
+with the restructured tracker and timing repair. The areas are standard-cell
+areas in um², where a run's report gives them. Up to T2 the tile's die
+was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
+on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.
