@@ -59,3 +59,14 @@ signoff/pending
 (b4_signoff_without_pending.txt). With it, the run ends ``SIGNOFF OPEN svr_lane
 (not signed off): 27 passed; open: record`` (b4_signoff.txt,
 b4_signoff_figures.txt, b4_signoff_worst_setup.txt, b4_signoff_worst_hold.txt).
+
+Recorded run
+============
+
+Once the angle update was committed (09b37fe) with the back-end scripts
+(67811be), ``signoff run signoff/svr_lane.toml --record --out
+build/signoff/svr_lane -j 4`` on the same build gave ``SIGNOFF PASS svr_lane:
+27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+record`` and wrote the tile's row of runs/signoff.csv (b4_signoff_pass.txt).
+Mutants caught 29 of 30, with one survivor in the angle update's own step
+(mutant 28), above the bar of 85 %.
