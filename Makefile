@@ -61,8 +61,8 @@ test-units:
 	bash tests/bench/loop_latency.sh
 
 test-signoff:
-	$(SIGNOFF) run signoff/svr_lane.toml --only lock,design,bench --out $(SIGNOFF_CI)/lane -j $(THREADS)
-	$(SIGNOFF) run signoff/moosomin_svr.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/top -j $(THREADS)
+	$(SIGNOFF) run signoff/svr_lane.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)/lane -j $(THREADS)
+	$(SIGNOFF) run signoff/moosomin_svr.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/top -j $(THREADS)
 
 # ============================================================================
 # Lane tile
