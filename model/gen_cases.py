@@ -10,8 +10,8 @@ import numpy as np
 from .channel import Channel, carrier_rotation, pack_words, quantize, random_rotation
 from .svr_model import (ADDRESS_BRIDGE_STATUS, ADDRESS_CAPTURE, ADDRESS_CAPTURE_DATA, ADDRESS_COEF,
                         ADDRESS_CONTROL, ADDRESS_GAINS, ADDRESS_HISTORY, ADDRESS_ID, ADDRESS_QUADRANT,
-                        ADDRESS_MEANS, ADDRESS_RECIPROCAL, ADDRESS_STATUS, LANES, SvrModel, pack_word,
-                        unpack_word)
+                        ADDRESS_MEANS, ADDRESS_RECIPROCAL, ADDRESS_STATUS, GAINS_RESET, LANES, SvrModel,
+                        pack_word, unpack_word)
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -220,6 +220,39 @@ def marks_every(case, period, offset=0):
             case.mark[c] = 1
 
 
+# Each burst drives the phase error to its limits with inner points scaled by
+# 1.2, which stay inside the inner decision square. The innermost lanes' angles
+# then move by more than 45 degrees in the two updates between a term's angle
+# in use and its own update, so that the next term can lie two quadrants from
+# theta. That needs theta at some positions within its quadrant only, so the
+# channel's phase drifts through 100 degrees while the bursts repeat.
+BURST_PATTERNS = ((20, -40, -40, -40, -40), (-20, 40, 40, 40, 40),
+                  (20, -40, 40, 40, -40, 40), (-20, -40, 40, 40, 20, 20))
+
+
+def burst_words(channel, cycle, offsets, scale=1.2):
+    """Inner 16QAM points at the channel's phase plus offsets (degrees), scaled up by `scale`."""
+    count = len(offsets)
+    generator = channel.generator
+    levels = generator.choice([-1, 1], size=(count, LANES)) + 1j * generator.choice([-1, 1], size=(count, LANES))
+    angle = channel.phase + channel.phase_rate * (cycle + np.arange(count)[:, None] + np.arange(LANES) / LANES)
+    angle = angle + np.radians(np.asarray(offsets, dtype=float))[:, None]
+    field_x = np.full((count, LANES), channel.carrier)
+    field_y = channel.unit * scale * levels * np.exp(1j * angle)
+    cross = field_x * np.conj(field_y)
+    vector = np.stack([np.abs(field_x) ** 2 - np.abs(field_y) ** 2, 2 * cross.real, 2 * cross.imag], axis=-1)
+    stokes = np.concatenate([(np.abs(field_x) ** 2 + np.abs(field_y) ** 2)[..., None],
+                             vector @ channel.rotation.T], axis=-1)
+    return pack_words(quantize(stokes))
+
+
+def phase_bursts(case, channel, first, last, spacing):
+    """Overwrite the channel's words with a burst every `spacing` cycles from first to last."""
+    for index, start in enumerate(range(first, last, spacing)):
+        offsets = BURST_PATTERNS[index % len(BURST_PATTERNS)]
+        case.fill(start, burst_words(channel, start, offsets))
+
+
 def case_workload():
     case = Case("workload", 10000)
     case.hold_reset(0, 7)
@@ -264,7 +297,15 @@ def case_track_oblique():
     s0, s1, s2, s3 = unpack_word(case.words[1715][0])
     case.words[1715][0] = pack_word(s0 - 1, s1, s2, s3)
     case.read(1824, ADDRESS_MEANS)
-    case.read(5000, ADDRESS_STATUS)
+    case.read(4000, ADDRESS_STATUS)
+
+    # Phase loop at its highest gain, driven by bursts of inner points
+    case.valid[4300:4380] = 0
+    case.gap_write(4330, ADDRESS_GAINS, GAINS_RESET & ~0x700)
+    channel = Channel(seed=405, rotation=carrier_rotation([-0.3, 0.8, 0.5], twist=0.7),
+                      phase_rate=np.radians(100) / 1600)
+    segment(case, channel, 4300, case.cycles - 4300)
+    phase_bursts(case, channel, 4400, case.cycles - 40, 25)
     return case
 
 
