@@ -299,6 +299,13 @@ clean-lane:
 # ============================================================================
 
 -include flow/top.mk
+-include flow/top_back.mk
+
+# ============================================================================
+# Project checks of the final layouts
+# ============================================================================
+
+-include flow/checks.mk
 
 # ============================================================================
 # Flow part of the tests: the tile through placement, the block through

@@ -95,3 +95,25 @@ build   = "openroad -python -exit flow/checks/move_pin.py build/svr_lane/place.o
 command = "openroad -python -exit flow/checks/lane_targets.py build/svr_lane/place.odb"
 says    = "unmatched: sum_in[5]"
 needs   = ["build/svr_lane/place.odb"]
+
+# Project checks of the final tile
+[[fault]]
+name    = "raised_slvt_share"
+build   = "openroad -python -no_splash -exit tests/cases/checks/raise_slvt.py build/svr_lane/final.odb"
+command = "openroad -python -no_splash -exit flow/checks/slvt_share.py svr_lane=build/svr_lane/final.odb"
+says    = "FAIL  svr_lane"
+needs   = ["build/svr_lane/final.odb"]
+
+[[fault]]
+name    = "shifted_clock_to_out_arc"
+build   = "python3 tests/cases/checks/shift_liberty_arc.py build/svr_lane/views/svr_lane_ss.lib"
+command = "make check-lane-liberty CHECK_CORNERS=ss CHECK_LIBERTY_FIGURES=--figures=clock_to_out"
+says    = "FAIL  tile alone ss clock_to_out"
+needs   = ["build/svr_lane/final.v", "build/svr_lane/final.spef"]
+
+[[fault]]
+name    = "late_tile_clock"
+build   = "python3 tests/cases/checks/damage_sdc.py constraints/svr_lane_func.sdc --latency 200"
+command = "make check-lane-clocks CHECK_CORNERS=ss CHECK_MODES=func"
+says    = "FAIL  tile insertion ss"
+needs   = ["build/svr_lane/final.v", "build/svr_lane/final.spef"]
