@@ -39,6 +39,13 @@ help:
 	@echo "lane-early       signoff --early on the placed tile"
 	@echo "lane-image       layout picture of the placed tile"
 	@echo "lane-signoff     signoff run on the final tile"
+	@echo "top-place        block from synthesis through detailed placement"
+	@echo "top-cts          block clock trunk, tree and repair"
+	@echo "top-route        block global and detailed route"
+	@echo "top-finish       block fill, final database, parasitics, GDS and picture"
+	@echo "top-signoff      signoff run on the final block"
+	@echo "checks           flat timing, tile Liberty, clocks, SLVT share, utilization"
+	@echo "signoff          every level to GDS, the command at each level and the checks"
 
 FORCE:
 
@@ -306,6 +313,23 @@ clean-lane:
 # ============================================================================
 
 -include flow/checks.mk
+
+# ============================================================================
+# Sign-off of every level from a clean checkout
+# ============================================================================
+
+# Every level is built to GDS and judged, then the project's own checks run on
+# the final layouts. Each step runs even if an earlier one failed, so that
+# every class of miss is seen, and the target fails if any of them did.
+.PHONY: signoff
+signoff:
+	failed=0; \
+	for step in "lane-finish lane-views" lane-signoff top-finish top-signoff checks \
+	    "-C tests/gate all" test-units; do \
+	  echo "== make $$step"; \
+	  $(MAKE) $$step || { echo "FAIL  make $$step"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # ============================================================================
 # Flow part of the tests: the tile through placement, the block through
