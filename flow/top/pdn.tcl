@@ -21,10 +21,38 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and the M5/M6 mesh serve the controller and the strips. M7 crosses every tile's M6
 # supply straps, and M8/M9 carry the supply from the bumps, so no signal runs above M7.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# The M6 straps cross the channels in line with the tiles' own M6 straps, which
+# the tiles' side pins keep clear of. At the stock offset the straps landed on
+# side pins in every channel under an M7 strap and shorted them.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "svr_lane"} {
+    set lane $inst
+    break
+  }
+}
+set lane_strap {}
+foreach mpin [[[$lane getMaster] findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {$lane_strap eq "" || $centre < $lane_strap} {
+        set lane_strap $centre
+      }
+    }
+  }
+}
+set lane_y    [[$lane getBBox] yMin]
+set core_y    [[$block getCoreArea] yMin]
+set m6_offset [expr {fmod(($lane_y + $lane_strap - $core_y) / double($dbu), 5.4)}]
+puts "M6 strap offset [format %.3f $m6_offset] um"
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.2
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 4.2
