@@ -1,0 +1,222 @@
+# ============================================================================
+# cts.tcl  Top clock trunk, controller tree and repair against them
+# ============================================================================
+
+source flow/top/corners.tcl
+read_db $::env(TOP_BUILD)/place.odb
+source flow/top/settings.tcl
+source flow/top/constraints.tcl
+source flow/top/clock_trunk.tcl
+source flow/top/reports.tcl
+set reports $::env(TOP_REPORTS)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock root and macro clock pins
+# ----------------------------------------------------------------------------
+
+# The port buffer of clk_core drives the whole clock, trunk and tree alike.
+set port_net [[$block findBTerm clk_core] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set root_net [[$port_buffer findITerm Y] getNet]
+$root_net setSigType CLOCK
+
+# The port buffer drives the trunk's root and the tree's root, so it gets
+# the trunk's drive strength.
+$port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# Tiles and SRAMs leave the root net while the controller's tree is built,
+# since the tree builder would put all nineteen on one macro tree.
+set tile_pins {}
+set ram_pins {}
+foreach iterm [$root_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "svr_lane"} {
+    lappend tile_pins $iterm
+  } elseif {[string match fakeram* [$master getName]]} {
+    lappend ram_pins $iterm
+  }
+}
+foreach iterm [concat $tile_pins $ram_pins] {
+  $iterm disconnect
+}
+puts "clock root [$root_net getName]: [llength $tile_pins] tile and [llength $ram_pins] SRAM clock pins set aside"
+
+# ----------------------------------------------------------------------------
+# Controller tree
+# ----------------------------------------------------------------------------
+
+# Both clocks get the tree builder's own tree, which balances the gated
+# branches of the controller against the free ones. LVT buffers keep the
+# SLVT share for the logic, and no dummy loads are added.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Tile trunk
+# ----------------------------------------------------------------------------
+
+# A binary trunk in the north strip, halfway between the tiles' north edge
+# and the core's, gives every tile clock pin the same wire and buffer depth.
+set tile_top 0
+foreach iterm $tile_pins {
+  set tile_top [expr {max($tile_top, [um_of [[[$iterm getInst] getBBox] yMax]])}]
+}
+set core_top [um_of [[$block getCoreArea] yMax]]
+set trunk_y [expr {($tile_top + $core_top) / 2.0}]
+
+foreach iterm $tile_pins {
+  $iterm connect $root_net
+}
+set port_x [inst_x $port_buffer]
+trunk_branch $root_net $tile_pins $port_x $trunk_y 0 clock_trunk
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin joins the nearest leaf net of the controller's free
+# branches, so that it is clocked with the registers that feed it.
+set leaves {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clock_trunk* [$inst getName]]} continue
+    if {[string match BUF* $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match SDFH* $master] && [lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+}
+
+foreach iterm $ram_pins {
+  set best ""
+  set best_distance 1e12
+  set x [pin_x $iterm]
+  set y [pin_y $iterm]
+  foreach net $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    set distance [expr {abs([inst_x $driver] - $x) + abs([inst_y $driver] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName] clock on [$best getName], driver [format %.1f $best_distance] um away"
+}
+
+# ----------------------------------------------------------------------------
+# Balance of the controller against the tile registers
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean clock arrival at FF of the tile registers, as tile pin plus the
+# tile's own latency, less that of the controller's registers
+# The tiles' south inputs are held against the controller's mean arrival,
+# so the two are matched where hold binds. At SS the tiles then run a few
+# tens of ps early, which the one-hop paths across the tile edge can spare.
+proc arrival_gap {} {
+  sta::worst_slack_cmd max
+  set sinks [clock_sinks]
+  set tiles {}
+  foreach pin [dict get $sinks tile] {
+    lappend tiles [clock_arrival $pin ff]
+  }
+  set flops {}
+  foreach pin [dict get $sinks flop] {
+    set time [clock_arrival $pin ff]
+    if {$time ne ""} {
+      lappend flops $time
+    }
+  }
+  lassign [tile_latency ff] inner_early inner_late
+  set tile_mean [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles] + ($inner_early + $inner_late) / 2.0}]
+  set flop_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  return [expr {$tile_mean - $flop_mean}]
+}
+
+# Delay buffers go in at the head of whichever side is early, one at a time,
+# until the gap is under half a buffer's delay.
+set delay_cell BUFx4_ASAP7_75t_L
+set trunk_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[string match clock_trunk* [[$iterm getInst] getName]]} {
+    set trunk_loads [list $iterm]
+  }
+}
+set controller_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [lsearch -exact $trunk_loads $iterm] < 0} {
+    lappend controller_loads $iterm
+  }
+}
+
+set gap [arrival_gap]
+set step 0.0
+puts [format "balance: tile registers %.1f ps after the controller's at FF" $gap]
+for {set count 0} {$count < 40} {incr count} {
+  set loads [expr {$gap > 0 ? $controller_loads : $trunk_loads}]
+  if {$step > 0 && abs($gap) < $step / 2.0} break
+  set anchor [[lindex $loads 0] getInst]
+  set net [[lindex $loads 0] getNet]
+  buffer_loads $net $loads $delay_cell [inst_x $anchor] [inst_y $anchor] clock_delay$count
+  estimate_parasitics -placement
+  set new_gap [arrival_gap]
+  if {$step == 0.0} {
+    set step [expr {abs($gap - $new_gap)}]
+  }
+  set gap $new_gap
+  puts [format "balance: delay buffer %d, gap %.1f ps" $count $gap]
+}
+
+# ----------------------------------------------------------------------------
+# Legal placement and budgets against the built tree
+# ----------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+clock_report cts_before_repair $reports
+
+# The port budgets count from the registers' mean clock arrival, which
+# exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+source flow/top/constraints.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+
+# Hold is repaired with 10 ps of margin for the extracted layout. The SRAMs'
+# own hold times at their inputs are in their view at both corners.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks, reports and save
+# ----------------------------------------------------------------------------
+
+global_connect
+estimate_parasitics -placement
+stage_summary cts $reports
+stage_paths cts $reports
+write_db $::env(TOP_BUILD)/cts.odb

@@ -1,0 +1,61 @@
+# ============================================================================
+# global_route.tcl  Top global route and repair on its parasitics
+# ============================================================================
+
+source flow/top/corners.tcl
+read_db $::env(TOP_BUILD)/cts.odb
+source flow/top/settings.tcl
+set ::clock_tree_built 1
+source flow/top/constraints.tcl
+source flow/top/reports.tcl
+set reports $::env(TOP_REPORTS)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7, as settings.tcl has it.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The trunk's nets keep the root's double spacing from insert_buffer. At the
+# tiles' north pins, which sit in the top row of routing cells over the
+# tiles, the wide nets overflowed, and the router dropped the rule one net at
+# a time with a full round of iterations each. The rule is dropped here.
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match clock_trunk* [$net getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Only the moved and new cells' nets are routed again.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Checks, reports and save
+# ----------------------------------------------------------------------------
+
+# global_route stops on any overflow, so the count is zero here.
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+stage_summary global_route $reports [list "global route overflow" 0]
+stage_paths global_route $reports
+write_db $::env(TOP_BUILD)/global_route.odb
