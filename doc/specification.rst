@@ -679,26 +679,40 @@ A hop between tiles is timed register to register. The tile's side inputs
 are closed for hold against a neighbour whose clock is 40 ps early at the
 fast corner.
 
+clk_core reaches the tiles through a binary trunk of buffers in the north
+strip, with equal wire and buffer depth to every tile clock pin. The
+controller's own tree drives its flops and the SRAM clock pins, and delay
+buffers bring it to the arrival at the tile pins plus the tile's own
+insertion delay. The block's M6 supply straps cross the channels in line
+with the tiles' own M6 straps, which the tiles' side pins keep clear of.
+
 10 Sizes
 ========
 
 The sizes below were measured at the first full synthesis and floorplan
-(runs L9 and T1). They replace the planned figures of 26,000 cells per tile
-and 14,000 for the controller. The tile needs fewer cells than planned
-because its multipliers are radix-4 Booth arrays with carry-save stage
-boundaries. The controller needs more, because the constant-modulus
-steering forms twelve 18x12 products every cycle.
+(runs L9 and T1) and again at the RTL freeze (runs B4 and T3). They replace
+the planned figures of 26,000 cells per tile and 14,000 for the controller.
+The tile needs fewer cells than planned because its multipliers are radix-4
+Booth arrays with carry-save stage boundaries. The controller needs more,
+because the constant-modulus steering forms twelve 18x12 products every
+cycle, and the carry-save form of its arithmetic at the freeze added about
+4,000 cells.
 
-==============================  ================  ================
-Item                            Planned           Measured
-==============================  ================  ================
-tile cells at synthesis         26,000            15,316
-tile cell area                                    1,839 um²
-tile outline at 58 %            42 x 147 um       31.97 x 112.32 um
-controller cells at synthesis   14,000            32,555
-cells in all at LANES = 16      430,000           277,611
-block outline                   800 x 162 um      695.84 x 124.47 um
-==============================  ================  ================
+==============================  ================  ================  ================
+Item                            Planned           First synthesis   RTL freeze
+==============================  ================  ================  ================
+tile cells at synthesis         26,000            15,316            15,367
+tile cell area, routed                                              2,128.7 um²
+tile outline                    42 x 147 um       31.97 x 112.32    31.97 x 113.40
+tile die at 58 % of its cells                                       34.5 x 115.5 um
+controller cells at synthesis   14,000            32,555            36,512
+cells in all at LANES = 16      430,000           277,611           282,384
+block outline                   800 x 162 um      695.84 x 124.47   701.35 x 125.55
+==============================  ================  ================  ================
+
+The tile's routed cells fill 65.1 % of its core with taps, above the 58 %
+that the die cost asks for. The die that 58 % would give, 3,990 um², is the
+tile's die-area goal from the freeze on.
 
 LANES is 16, the upper end of its range, because the block stays below the
 planned size at every accepted lane count.

@@ -21,6 +21,7 @@ B2     svr_lane      GDS, sign-off   −54.0     −646       +7.8       0      
 B3     svr_lane      GDS, sign-off   −52.7     −632       +8.0       0         0            2,149.7      ``svr_lane/b3_make_signoff.rst``
 B4     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0            2,128.7      ``svr_lane/b4_rebuild_signoff.rst``
 T3     moosomin_svr  placement       +22.0     0          −6.2       n/a       n/a          4,699.0      ``moosomin_svr/place_t3.rst``
+T4     moosomin_svr  global route    +10.3     0          +10.1      0         60 (router)  4,944.8      ``moosomin_svr/back_end_t4.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -28,7 +29,9 @@ has the same netlist as L9, so its 12 ps loss comes from the new placement.
 T2's netlist also carries the register-bridge change of S7, so it is not
 directly comparable with T1. B1 to B3 run the tile's back end on the
 netlist of L9 and B4 on the restructured angle update. T3 places the block
-with the restructured tracker and timing repair. The areas are standard-cell
+with the restructured tracker and timing repair, and T4 builds its clock
+tree and routes it, with estimated parasitics up to global route. T4's
+router count is from detailed routing ended at iteration 39. The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
 on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.
