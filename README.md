@@ -8,9 +8,9 @@ derotates its lane's Stokes vector, rebuilds the field, corrects its phase, slic
 16QAM and adds its share of the tracking statistics to sums that ripple towards
 the controller, which steers the rotation with a constant-modulus law.
 
-![Routed tile, run B4](runs/svr_lane/b4_final.png)
+![Block after global routing, run T4](runs/moosomin_svr/cts_groute_t4.png)
 
-![Placed block, run T3](runs/moosomin_svr/place_t3.png)
+The routed tile of run B4 is pictured in `runs/svr_lane/b4_final.png`.
 
 The design is described in `doc/specification.rst` (function, formats, pipelines,
 clocks, resets, floorplan and sizes), `doc/interface.rst` (ports, register map and
