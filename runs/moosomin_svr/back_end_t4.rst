@@ -77,3 +77,19 @@ The block has not been routed again with it.
 
 Picture: ``cts_groute_t4.png`` and the centre, ``cts_groute_t4_centre.png``,
 of the globally routed block.
+
+Project checks on a stand-in
+============================
+
+The flat timing and clock checks (``make check-flat check-clocks``) ran on a
+stand-in of T4's clock-tree database: a netlist written from it and
+parasitics estimated from placement, with the routed tile of B4
+(``t4_flat_timing_standin.txt``). Hold passes at SS, TT and FF in both modes,
+at least +8.3 ps. Every tile-to-tile hop holds with at least +69.4 ps at FF,
+and the hops into the controller with +13.1 ps. Block insertion delay is
+487.9 ps and skew 53.5 ps at SS. Setup fails on one endpoint at SS in
+functional mode, by 35.1 ps: the register bridge's read data
+(access_addr[4] to bridge_core.core_rdata[17]) under its 1,000 ps
+set_max_delay, which the flow's own report at global route reads as +102.7 ps
+(``t4_global_route_setup_ends.txt``). The difference is not explained yet,
+and these figures are not those of a routed block.
