@@ -51,7 +51,8 @@ signed off. The table gives each target against the latest measured figure.
 | block setup and hold, estimated parasitics | met at SS and FF | +10.3 ps setup at SS, +10.1 ps hold at FF at global route | T4, 5536048 |
 | block insertion delay and skew | at most 595 ps and 100 ps | 466 ps and 67 ps at SS, 283 ps and 45 ps at FF, at global route | T4 |
 | block routing | no overflow, no marker | no overflow, 60 router markers (fix committed, not rerun) | T4, eb24982 |
-| block sign-off, flat timing, block IR drop | see the limits | not run | |
+| flat timing across the hierarchy, hold per hop | met at SS, TT and FF | on a stand-in of T4's clock tree only: hold met (hops at least +13.1 ps at FF), one setup endpoint −35.1 ps at SS | T4, d33b189 |
+| block sign-off, block IR drop | see the limits | not run | |
 
 RTL freeze: the RTL is frozen at commit 68a3a88. After it, an RTL change needs
 a reason from a report, a review or a failing test. The tile's die-area goal
