@@ -23,12 +23,12 @@ The RTL, the reference model and the testbench are complete at full size
 (LANES = 16) and agree bit for bit. The lane tile is routed, streamed to GDS
 and signed off: `signoff run signoff/svr_lane.toml` gave SIGNOFF PASS on run B4
 (commit 14dc6e2). The block is placed within its timing goal (run T3), and its
-clock tree and global route meet timing on estimated parasitics (run T4). Its
-first detailed route ended with 60 router markers, all shorts between the
-tiles' M6 side pins and the block's M6 straps in two channels, which commit
-eb24982 avoids by lining those straps up with the tiles' own. The block has
-not been routed again, extracted, streamed or signed off, so the design is not
-signed off. The table gives each target against the latest measured figure.
+clock tree and global route meet timing on estimated parasitics (runs T4 and
+T5). Its first detailed route (T4) ended with 60 router markers, all shorts
+between the tiles' M6 side pins and the block's M6 straps in two channels.
+With those straps lined up with the tiles' own (commit eb24982), the second
+(T5) routed with no marker. The block has not been extracted, streamed or
+signed off, so the design is not signed off. The table gives each target against the latest measured figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -48,9 +48,9 @@ signed off. The table gives each target against the latest measured figure.
 | mutants | 85 % and 70 % | tile 30 of 30 and 20 of 20, block 28 of 30 and 18 of 20 | 1be7317, c48843f |
 | four-state reset, scan shift | no unknown control output, every chain flushed | pass on the routed tile, and on the block's placed and clock-tree netlists | `tests/gate`, fb6f6c6 |
 | tile Liberty against flat timing | within 15 ps | fails: up to 56 ps on setup arcs at SS (open) | `make check-lane-liberty`, B4 |
-| block setup and hold, estimated parasitics | met at SS and FF | +10.3 ps setup at SS, +10.1 ps hold at FF at global route | T4, 5536048 |
+| block setup and hold, estimated parasitics | met at SS and FF | +8.9 ps setup at SS, +10.1 ps hold at FF at global route | T5, eb24982 |
 | block insertion delay and skew | at most 595 ps and 100 ps | 466 ps and 67 ps at SS, 283 ps and 45 ps at FF, at global route | T4 |
-| block routing | no overflow, no marker | no overflow, 60 router markers (fix committed, not rerun) | T4, eb24982 |
+| block routing | no overflow, no marker | no overflow, 0 router markers (60 in T4 before the strap fix) | T5, eb24982 |
 | flat timing across the hierarchy, hold per hop | met at SS, TT and FF | on a stand-in of T4's clock tree only: hold met (hops at least +13.1 ps at FF), one setup endpoint −35.1 ps at SS | T4, d33b189 |
 | block sign-off, block IR drop | see the limits | not run | |
 
@@ -67,10 +67,9 @@ Open items:
   the clock-to-output arcs agree within 0.7 ps. Flat timing across the
   hierarchy does not use the views and is the reference for the block's
   boundary paths. The row `tile_liberty` in `signoff/pending` holds the figure.
-- The block's first detailed route (T4) ended at iteration 39 with 60 router
-  markers. The M6 strap offset that removes their cause is committed, but the
-  block has not been routed again, so there is no extracted timing, GDS, IR
-  drop, flat timing or sign-off run of the block.
+- The block is routed without a marker (T5), but it has not been extracted,
+  streamed or signed off, so there is no extracted timing, GDS, IR drop, flat
+  timing or sign-off run of the routed block.
 - The tile clock pins arrive 263 ps after the block pin at SS on global-route
   estimates, over the top's share of 245 ps in the specification's budget,
   while the block's insertion delay of 466 ps meets its 595 ps limit. At SS
