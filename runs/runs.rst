@@ -22,7 +22,7 @@ B3     svr_lane      GDS, sign-off   −52.7     −632       +8.0       0      
 B4     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0            2,128.7      ``svr_lane/b4_rebuild_signoff.rst``
 T3     moosomin_svr  placement       +22.0     0          −6.2       n/a       n/a          4,699.0      ``moosomin_svr/place_t3.rst``
 T4     moosomin_svr  global route    +10.3     0          +10.1      0         60 (router)  4,944.8      ``moosomin_svr/back_end_t4.rst``
-T5     moosomin_svr  detailed route  +8.9      0          +10.1      0         0 (router)   4,945.7      ``moosomin_svr/route_t5.rst``
+T5     moosomin_svr  GDS             +36.1     0          −1.0       0         0 (router)   4,945.7      ``moosomin_svr/route_t5.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -33,8 +33,8 @@ netlist of L9 and B4 on the restructured angle update. T3 places the block
 with the restructured tracker and timing repair, and T4 builds its clock
 tree and routes it, with estimated parasitics up to global route. T4's
 router count is from detailed routing ended at iteration 39. T5 routes the
-block again with the M6 straps lined up with the tiles' own; its timing is
-from global route. The areas are standard-cell
+block again with the M6 straps lined up with the tiles' own, to GDS; its
+timing is the finish stage's report after extraction, not sign-off. The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
 on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.

@@ -5,8 +5,8 @@ moosomin_svr run T5: route with the aligned straps
 Tools: ``make top-place top-check`` then ``make top-cts top-groute top-route``
 on the RTL of 68a3a88 and the stages of 5536048, with the M6 strap offset of
 eb24982, the routed tile's views of run B4, and eight threads on eight pinned
-cores. Stage reached: detailed routing, with the finish stage started in the
-last minutes of the run.
+cores. Stage reached: ``make top-finish``, with fill, extraction, the GDS with the
+tile's layout in every instance, and the picture ``final_t5.png``.
 
 Figures
 =======
@@ -34,9 +34,31 @@ that never cleared in T4. The antenna check found no violation, since the
 kit's technology LEF has no antenna rules. T5 ran on eight threads and T4 on
 four, so the times are not directly comparable.
 
+After extraction
+================
+
+The finish stage's own report on the extracted block (OpenROAD, not
+sign-off; ``t5_final_summary.txt``, ``t5_final_clock.txt``):
+
+============================  ===============
+Figure                        T5 final
+============================  ===============
+setup worst slack, SS         +36.1 ps
+hold worst slack, FF          −1.0 ps (TNS −1.1 ps, 2 endpoints)
+insertion delay, SS / FF      434.5 / 271.9 ps
+block skew, SS / FF           66.1 / 62.0 ps
+tile clock pins, SS           231.0 to 246.6 ps
+router markers                0
+============================  ===============
+
+The two hold misses are scan inputs in the tracker,
+``tracker.g_state[5].operand[89]`` and ``tracker.ortho_apply[6]``, at −1.0 and
+−0.2 ps. Hold repair at global route kept 10 ps of margin, which the
+extracted wires took.
+
 Not run
 =======
 
-Extraction, the GDS, the block's IR drop, flat timing on the routed block,
-the gate-level simulations of its netlist and its sign-off were not run in
-this run. Its routed database has no picture in this record.
+The sign-off command, the block's IR drop, flat timing on the routed block
+and the gate-level simulations of its netlist were not run on T5. The two
+hold misses are for an ECO on the routed database.

@@ -8,7 +8,7 @@ derotates its lane's Stokes vector, rebuilds the field, corrects its phase, slic
 16QAM and adds its share of the tracking statistics to sums that ripple towards
 the controller, which steers the rotation with a constant-modulus law.
 
-![Block after global routing, run T4](runs/moosomin_svr/cts_groute_t4.png)
+![Routed block, run T5](runs/moosomin_svr/final_t5.png)
 
 The routed tile of run B4 is pictured in `runs/svr_lane/b4_final.png`.
 
@@ -27,8 +27,10 @@ clock tree and global route meet timing on estimated parasitics (runs T4 and
 T5). Its first detailed route (T4) ended with 60 router markers, all shorts
 between the tiles' M6 side pins and the block's M6 straps in two channels.
 With those straps lined up with the tiles' own (commit eb24982), the second
-(T5) routed with no marker. The block has not been extracted, streamed or
-signed off, so the design is not signed off. The table gives each target against the latest measured figure.
+(T5) routed with no marker, and was filled, extracted and streamed to GDS.
+After extraction the flow reads +36.1 ps setup at SS and −1.0 ps hold at FF
+on two scan inputs. The block has not been run through sign-off, so the
+design is not signed off. The table gives each target against the latest measured figure.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -51,6 +53,7 @@ signed off, so the design is not signed off. The table gives each target against
 | block setup and hold, estimated parasitics | met at SS and FF | +8.9 ps setup at SS, +10.1 ps hold at FF at global route | T5, eb24982 |
 | block insertion delay and skew | at most 595 ps and 100 ps | 466 ps and 67 ps at SS, 283 ps and 45 ps at FF, at global route | T4 |
 | block routing | no overflow, no marker | no overflow, 0 router markers (60 in T4 before the strap fix) | T5, eb24982 |
+| block setup and hold after extraction (flow report) | met at SS and FF | +36.1 ps setup at SS, −1.0 ps hold at FF on two scan inputs | T5 |
 | flat timing across the hierarchy, hold per hop | met at SS, TT and FF | on a stand-in of T4's clock tree only: hold met (hops at least +13.1 ps at FF), one setup endpoint −35.1 ps at SS | T4, d33b189 |
 | block sign-off, block IR drop | see the limits | not run | |
 
@@ -67,9 +70,10 @@ Open items:
   the clock-to-output arcs agree within 0.7 ps. Flat timing across the
   hierarchy does not use the views and is the reference for the block's
   boundary paths. The row `tile_liberty` in `signoff/pending` holds the figure.
-- The block is routed without a marker (T5), but it has not been extracted,
-  streamed or signed off, so there is no extracted timing, GDS, IR drop, flat
-  timing or sign-off run of the routed block.
+- The block is routed without a marker, extracted and streamed (T5), but the
+  sign-off command, IR drop, flat timing and the gate-level simulations have
+  not run on it. Two scan inputs miss hold at FF by 1.0 and 0.2 ps in the
+  flow's report, for an ECO on the routed database.
 - The tile clock pins arrive 263 ps after the block pin at SS on global-route
   estimates, over the top's share of 245 ps in the specification's budget,
   while the block's insertion delay of 466 ps meets its 595 ps limit. At SS
