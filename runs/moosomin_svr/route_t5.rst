@@ -56,9 +56,23 @@ The two hold misses are scan inputs in the tracker,
 −0.2 ps. Hold repair at global route kept 10 ps of margin, which the
 extracted wires took.
 
+Sign-off timing
+===============
+
+``signoff run --only timing`` (signoff 1.6d, eight threads) on T5's
+database and GDS, from a scratch copy of the block's configuration that
+names T5's build folder, gave ``SIGNOFF FAIL moosomin_svr (not signed off): 7
+passed; failed: slack`` (``t5_signoff_timing.txt``). Parasitics, electrical,
+corners, clocks, constrained, exceptions and sdc pass. Slack passes 40 of 42
+items, with setup +36.1 ps at SS. Hold misses at FF in both modes by 0.96 ps
+on the same two tracker scan inputs as the flow's report, 1.1 ps in all. The
+tile is timed by its Liberty views, whose setup and hold arcs are optimistic
+(``signoff/pending``, row tile_liberty).
+
 Not run
 =======
 
-The sign-off command, the block's IR drop, flat timing on the routed block
-and the gate-level simulations of its netlist were not run on T5. The two
-hold misses are for an ECO on the routed database.
+The other sign-off groups (function, logic, layout with IR drop and DRC,
+LVS and the project group), flat timing on the routed block and the
+gate-level simulations of its netlist were not run on T5. The two hold
+misses are for a scripted ECO on the routed database.

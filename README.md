@@ -28,8 +28,9 @@ T5). Its first detailed route (T4) ended with 60 router markers, all shorts
 between the tiles' M6 side pins and the block's M6 straps in two channels.
 With those straps lined up with the tiles' own (commit eb24982), the second
 (T5) routed with no marker, and was filled, extracted and streamed to GDS.
-After extraction the flow reads +36.1 ps setup at SS and −1.0 ps hold at FF
-on two scan inputs. The block has not been run through sign-off, so the
+The sign-off command's timing group on it passes every
+check but slack, with setup +36.1 ps at SS and hold missed by 0.96 ps at FF on
+two scan inputs. The block's other sign-off groups have not run, so the
 design is not signed off. The table gives each target against the latest measured figure.
 
 | Target | Limit | Measured | Run, commit |
@@ -53,9 +54,9 @@ design is not signed off. The table gives each target against the latest measure
 | block setup and hold, estimated parasitics | met at SS and FF | +8.9 ps setup at SS, +10.1 ps hold at FF at global route | T5, eb24982 |
 | block insertion delay and skew | at most 595 ps and 100 ps | 466 ps and 67 ps at SS, 283 ps and 45 ps at FF, at global route | T4 |
 | block routing | no overflow, no marker | no overflow, 0 router markers (60 in T4 before the strap fix) | T5, eb24982 |
-| block setup and hold after extraction (flow report) | met at SS and FF | +36.1 ps setup at SS, −1.0 ps hold at FF on two scan inputs | T5 |
+| block sign-off timing, both modes, SS and FF | met | +36.1 ps setup at SS, hold −0.96 ps at FF on two scan inputs (signoff --only timing) | T5 |
 | flat timing across the hierarchy, hold per hop | met at SS, TT and FF | on a stand-in of T4's clock tree only: hold met (hops at least +13.1 ps at FF), one setup endpoint −35.1 ps at SS | T4, d33b189 |
-| block sign-off, block IR drop | see the limits | not run | |
+| block sign-off in full, block IR drop | see the limits | not run | |
 
 RTL freeze: the RTL is frozen at commit 68a3a88. After it, an RTL change needs
 a reason from a report, a review or a failing test. The tile's die-area goal
@@ -70,10 +71,10 @@ Open items:
   the clock-to-output arcs agree within 0.7 ps. Flat timing across the
   hierarchy does not use the views and is the reference for the block's
   boundary paths. The row `tile_liberty` in `signoff/pending` holds the figure.
-- The block is routed without a marker, extracted and streamed (T5), but the
-  sign-off command, IR drop, flat timing and the gate-level simulations have
-  not run on it. Two scan inputs miss hold at FF by 1.0 and 0.2 ps in the
-  flow's report, for an ECO on the routed database.
+- The block is routed without a marker, extracted and streamed (T5). Only the
+  sign-off command's timing group has run on it. Its other groups, IR drop,
+  flat timing and the gate-level simulations have not. Two scan inputs miss
+  hold at FF by 0.96 ps at sign-off, for an ECO on the routed database.
 - The tile clock pins arrive 263 ps after the block pin at SS on global-route
   estimates, over the top's share of 245 ps in the specification's budget,
   while the block's insertion delay of 466 ps meets its 595 ps limit. At SS
