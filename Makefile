@@ -43,9 +43,11 @@ help:
 	@echo "top-cts          block clock trunk, tree and repair"
 	@echo "top-groute       block global route with repair"
 	@echo "top-route        block detailed route"
+	@echo "top-eco          block hold repair on extracted parasitics, ECO route of the touched nets"
 	@echo "top-finish       block fill, final database, parasitics, GDS and picture"
-	@echo "top-signoff      signoff run on the final block"
-	@echo "checks           flat timing, tile Liberty, clocks, SLVT share, utilization"
+	@echo "top-bumps        write the sign-off's supply feed points from the block's grid"
+	@echo "top-signoff      signoff run on the final block, after checking the feed points"
+	@echo "checks           flat timing, tile Liberty, clocks, SLVT share, utilization, n-wells to taps"
 	@echo "signoff          every level to GDS, the command at each level and the checks"
 
 FORCE:

@@ -13,11 +13,12 @@ TOP_BACK_SCRIPTS := $(TOP_BACK_VIEWS) $(TOP_SDC_FUNC) flow/top/settings.tcl flow
 TOP_CELL_LEF := $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_CELL_GDS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: top-cts top-groute top-route top-finish top-signoff
+.PHONY: top-cts top-groute top-route top-eco top-finish top-signoff
 
 top-cts: $(TOP_BUILD)/cts.odb
 top-groute: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-finish: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_REPORTS)/final.png
 
 # ----------------------------------------------------------------------------
@@ -50,10 +51,22 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	@grep "markers left" $(TOP_LOGS)/route.log
 
 # ----------------------------------------------------------------------------
+# Hold ECO on the routed database's extracted parasitics
+# ----------------------------------------------------------------------------
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb FORCE
+	$(STAMP) $@ $< $(TOP_BACK_SCRIPTS) flow/top/eco_extract.tcl flow/top/eco.tcl
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call run,$(TOP_LOGS)/eco_extract.log,$(TOP_OPENROAD) flow/top/eco_extract.tcl)
+	$(call run,$(TOP_LOGS)/eco.log,$(TOP_OPENROAD) flow/top/eco.tcl)
+	@cat $(TOP_REPORTS)/eco_summary.txt
+
+# ----------------------------------------------------------------------------
 # Fill, final database, DEF, netlist and parasitics
 # ----------------------------------------------------------------------------
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb FORCE
 	$(STAMP) $@ $< $(TOP_BACK_SCRIPTS) flow/top/finish.tcl
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef &: \
@@ -84,5 +97,5 @@ $(TOP_REPORTS)/final.png: $(TOP_BUILD)/final.gds flow/top/final_image.py
 # Sign-off
 # ----------------------------------------------------------------------------
 
-top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
-	$(SIGNOFF) run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(THREADS)
+top-signoff: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds top-bumps-check
+	$(SIGNOFF) run signoff/$(TOP).toml -D top_build=$(TOP_BUILD) --out build/signoff/$(TOP) -j $(THREADS)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/top/corners.tcl
-read_db $::env(TOP_BUILD)/route.odb
+read_db $::env(TOP_BUILD)/eco.odb
 source flow/top/settings.tcl
 source flow/common/checks.tcl
 source flow/top/reports.tcl
@@ -60,8 +60,8 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build/final.spef
 }
 
-# Router markers left by the routing stage
-set markers [regexp -all -line {^\s*violation type:} [read [open $reports/route_drc.rpt]]]
+# Router markers left by the ECO route, the last to touch the wires
+set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
 
 stage_summary final $reports [list "router markers" $markers]
 stage_paths final $reports
