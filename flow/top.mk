@@ -47,7 +47,7 @@ TOP_PYROAD   := $(TOP_RUN) $(OPENROAD) -python -no_splash -threads $(THREADS) -e
 TOP_VIEWS    := flow/top/load.tcl $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 TOP_PLACE    := $(TOP_VIEWS) $(TOP_SDC_FUNC) flow/top/settings.tcl flow/top/constraints.tcl
 
-.PHONY: top top-pins top-bumps top-synth top-floorplan top-pdn top-gpl top-place top-check top-image top-early clean-top
+.PHONY: top top-pins top-bumps top-bumps-check top-synth top-floorplan top-pdn top-gpl top-place top-check top-image top-early clean-top
 
 top: top-place top-check
 top-synth: $(TOP_BUILD)/synth.v
@@ -120,6 +120,16 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 # The feed points are committed; this target writes them again from the grid.
 top-bumps: $(TOP_BUILD)/pdn.odb
 	$(TOP_PYROAD) flow/top/bumps.py $< signoff/$(TOP).bumps.toml
+
+# The committed feed points must be those of the grid just built: a stale
+# file puts the sign-off's sources beside the straps of an older grid.
+top-bumps-check: $(TOP_BUILD)/pdn.odb
+	$(TOP_PYROAD) flow/top/bumps.py $< $(TOP_BUILD)/bumps.toml > $(TOP_LOGS)/bumps.log 2>&1
+	@if cmp -s $(TOP_BUILD)/bumps.toml signoff/$(TOP).bumps.toml; then \
+	  echo "PASS  bumps: signoff/$(TOP).bumps.toml is the grid's of $<"; \
+	else \
+	  echo "FAIL  bumps: signoff/$(TOP).bumps.toml differs from the grid's of $<; run make top-bumps"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Checks, early sign-off and picture

@@ -54,8 +54,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 4.2
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0 -offset 4.2
+# M8 and M9 carry the bumps' current across the die and are the grid's
+# largest share of static drop: each supply covers 30 % of both layers,
+# below the kit's 2 um maximum width and at its 1 um wide-metal spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.8   -spacing 1.2   -pitch 6.0  -offset 1.5
+add_pdn_stripe -grid core -layer M9 -width 1.8   -spacing 1.2   -pitch 6.0  -offset 1.5
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
