@@ -5,14 +5,16 @@
 include = ["signoff/moosomin_svr.limits.toml", "signoff/moosomin_svr.bumps.toml"]
 design  = "design.json"
 
-# Tile views: the routed tile's by default, the placed tile's in the tests
+# Tile views: the routed tile's by default, the placed tile's in the tests.
+# The block's build folder is the make flow's default; -D top_build=... names another.
 [vars]
 lane_views = "build/svr_lane/views"
+top_build  = "build/moosomin_svr"
 
 [files]
-synth = "build/moosomin_svr/synth.v"
-odb   = "build/moosomin_svr/final.odb"
-gds   = "build/moosomin_svr/final.gds"
+synth = "$top_build/synth.v"
+odb   = "$top_build/final.odb"
+gds   = "$top_build/final.gds"
 
 # Modes
 [[mode]]
@@ -198,3 +200,32 @@ name    = "swapped_south_pins"
 build   = "openroad -python -exit flow/checks/swap_top_pins.py build/moosomin_svr/place.odb"
 command = "openroad -python -exit flow/checks/check_top_floorplan.py build/moosomin_svr/place.odb"
 says    = "wrong in lanes [8]"
+
+# Project checks of the routed block (flow/checks.mk), each planted with damage
+[[fault]]
+name    = "moved_tile"
+build   = "openroad -python -no_splash -exit tests/cases/checks/move_tile.py build/moosomin_svr/final.odb"
+command = "make check-utilization"
+says    = "FAIL  channel"
+needs   = ["build/moosomin_svr/final.odb", "build/svr_lane/final.odb"]
+
+[[fault]]
+name    = "late_block_clock"
+build   = "python3 tests/cases/checks/damage_sdc.py constraints/moosomin_svr_func.sdc --latency 200"
+command = "make check-clocks CHECK_CORNERS=ss CHECK_MODES=func"
+says    = "FAIL  block insertion ss"
+needs   = ["build/moosomin_svr/final.v", "build/moosomin_svr/final.spef", "build/svr_lane/final.v", "build/svr_lane/final.spef"]
+
+[[fault]]
+name    = "wide_hold_margin"
+build   = "python3 tests/cases/checks/damage_sdc.py constraints/moosomin_svr_func.sdc --hold-uncertainty 500"
+command = "make check-flat CHECK_CORNERS=ff CHECK_MODES=func"
+says    = "FAIL  hop"
+needs   = ["build/moosomin_svr/final.v", "build/moosomin_svr/final.spef", "build/svr_lane/final.v", "build/svr_lane/final.spef"]
+
+[[fault]]
+name    = "dropped_top_taps"
+build   = "klayout -zz -r tests/cases/checks/drop_top_taps.py -rd gds=build/moosomin_svr/final.gds -rd out=build/moosomin_svr/final.gds"
+command = "make check-wells"
+says    = "FAIL  n-wells to taps"
+needs   = ["build/moosomin_svr/final.gds"]
