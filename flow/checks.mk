@@ -25,9 +25,9 @@ CHECK_TIMING_INPUTS := TOP_NETLIST=$(CHECK_TOP_DIR)/final.v TOP_SPEF=$(CHECK_TOP
 FLAT_RUNS  := $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(corner)_$(mode)))
 CLOCK_RUNS := $(FLAT_RUNS)
 
-.PHONY: check-flat check-liberty check-lane-liberty check-clocks check-lane-clocks check-slvt check-utilization checks
+.PHONY: check-flat check-liberty check-lane-liberty check-clocks check-lane-clocks check-slvt check-utilization check-wells checks
 
-checks: check-flat check-liberty check-clocks check-slvt check-utilization
+checks: check-flat check-liberty check-clocks check-slvt check-utilization check-wells
 
 # A session writes its log and exit status and never stops make, so that
 # every corner and mode is reported. The summary below fails on any of them.
@@ -117,3 +117,12 @@ check-slvt:
 check-utilization:
 	$(CHECKS_ODB) flow/checks/utilization.py --tile $(CHECK_LANE_DIR)/final.odb \
 	  --top $(CHECK_TOP_DIR)/final.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+# ----------------------------------------------------------------------------
+# n-wells to taps through the tiles
+# ----------------------------------------------------------------------------
+
+# Stand-in for the sign-off command's wells item at the block level, which
+# counts the tiles' n-wells but not their taps
+check-wells:
+	$(CHECKS_RUN) $(KLAYOUT) -zz -r flow/checks/gds_wells.py -rd gds=$(CHECK_TOP_DIR)/final.gds
