@@ -83,29 +83,37 @@ lappend summary "eco: [llength $touched_cells] new or moved cells, $removed remo
 # ECO route of the touched nets
 # ----------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-foreach net [dict values $touched_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -output_maze $reports/eco_maze.log \
-  -drc_report_iter_step 10 \
-  -verbose 1
-
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
+# With nothing touched the routed wires stand, and so do the route's markers.
+if {[dict size $touched_nets] == 0} {
+  file copy -force $reports/route_drc.rpt $reports/eco_drc.rpt
   set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
+  puts "eco route: nothing to route, $markers markers left by the route"
+  lappend summary "eco route: nothing to route, $markers markers left by the route"
+} else {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
+  foreach net [dict values $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+  detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -output_maze $reports/eco_maze.log \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+  set markers 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type:} [read [open $reports/eco_drc.rpt]]]
+  }
+  puts "eco route: $markers markers left"
+  lappend summary "eco route: $markers markers left"
+  check_antennas -report_file $reports/eco_antennas.txt
 }
-puts "eco route: $markers markers left"
-lappend summary "eco route: $markers markers left"
-check_antennas -report_file $reports/eco_antennas.txt
 if {![design_is_routed]} {
   error "unrouted nets remain after the ECO route"
 }
