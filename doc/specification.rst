@@ -686,6 +686,14 @@ buffers bring it to the arrival at the tile pins plus the tile's own
 insertion delay. The block's M6 supply straps cross the channels in line
 with the tiles' own M6 straps, which the tiles' side pins keep clear of.
 
+The block's grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch,
+M7 straps that land on the tiles' M6 supply pins, and M8 and M9 straps of
+1.8 um at a 6 um pitch for each supply, which carry the bumps' current
+across the die. The supplies enter at bumps on a 25 x 40 um array, VDD and
+VSS alternating along both axes. Each 16 um pad feeds every M9 strap of its
+net beneath it at three points along the strap; the sign-off configuration
+lists these points, written from the grid by ``make top-bumps``.
+
 10 Sizes
 ========
 
