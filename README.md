@@ -92,7 +92,8 @@ Open items:
   at the latest pin, while the block's insertion delay of 464.1 ps (flat)
   meets its 595 ps limit. At SS the tile registers run ahead of the
   controller's flops, because the tree is balanced at FF and the tile's own
-  latency scales differently with the corner.
+  latency scales differently with the corner. The row `top_insertion_share`
+  in `signoff/pending` holds the figure.
 - The ECO route passes over the whole block: with 114 nets to route again it
   took 57 minutes in T7, against 66 for the first detailed route. Hold repair at
   global route keeps a 10 ps margin, which the extracted wires take back by
