@@ -24,10 +24,15 @@ if {$pass > 0} {
   check_antennas -report_file $reports/eco_antennas_$pass.txt
 
   # The router's DRC over the windows' regions, against the same regions
-  # before the route. It shows some markers on one net alone that the router
-  # itself does not count, and the routed block carries such markers before
-  # any ECO, so these are listed only. A new marker between two objects is a
-  # fault of the window route and stops the stage.
+  # before the route. It shows markers that the router itself does not count:
+  # the block that detailed route leaves with no marker of its own carries
+  # them before any ECO (on T9, 241 in the region of pass 1, in five classes),
+  # and the sign-off DRC passed such blocks. So a new marker on one net alone,
+  # or between two objects in a class that the region carries before the
+  # route, is listed, and the sign-off DRC judges the layout. A new marker
+  # between two objects in a class that the region does not carry (a short,
+  # for one) is a fault of the window route: its nets go back to the router
+  # as a whole, and after the last round it stops the stage.
   set regions [split [string trim [read [open $build/eco_regions_$pass.txt]]] \n]
   foreach net [$block getNets] {
     foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
@@ -51,22 +56,32 @@ if {$pass > 0} {
     }
     dict set found $name [lsort -unique $markers]
   }
+  set classes [lsort -unique [lmap marker [dict get $found before] {lindex $marker 0}]]
   set new_pairs {}
+  set new_known {}
   set new_single {}
   foreach marker [dict get $found after] {
     if {$marker in [dict get $found before]} continue
     if {[llength [lindex $marker 1]] > 1 || [string match *obstruction* [lindex $marker 1]]} {
-      lappend new_pairs $marker
+      if {[lindex $marker 0] in $classes} {
+        lappend new_known $marker
+      } else {
+        lappend new_pairs $marker
+      }
     } else {
       lappend new_single $marker
     }
   }
   set summary "pass $pass check: [llength [dict get $found before]] markers in [llength $regions] regions before the route,\
-    [llength [dict get $found after]] after, [llength $new_pairs] new between two objects, [llength $new_single] new on one net"
+    [llength [dict get $found after]] after; new between two objects: [llength $new_pairs] in a class not there before,\
+    [llength $new_known] in a class there before; [llength $new_single] new on one net"
   puts $summary
   set out [open $reports/eco_summary_$pass.txt a]
   puts $out $summary
-  foreach marker [concat $new_pairs $new_single] { puts $out "  new: [join $marker {, }]" }
+  puts $out "  classes before the route: [join $classes {, }]"
+  foreach marker $new_pairs  { puts $out "  new, class not there before: [join $marker {, }]" }
+  foreach marker $new_known  { puts $out "  new, class there before (listed): [join $marker {, }]" }
+  foreach marker $new_single { puts $out "  new on one net (listed): [join $marker {, }]" }
   close $out
   # The nets of a new marker, its neighbours included, go back to the
   # router as a whole in the next round.
@@ -81,7 +96,7 @@ if {$pass > 0} {
     puts $out [lsort -unique $nets]
     close $out
     close [open $build/eco_retry_$pass.txt w]
-    error "eco: the window route of pass $pass added [llength $new_pairs] markers between objects, e.g. [lindex $new_pairs 0]"
+    error "eco: the window route of pass $pass added [llength $new_pairs] markers between objects in a class not there before, e.g. [lindex $new_pairs 0]"
   }
 }
 
