@@ -202,6 +202,7 @@ name    = "swapped_south_pins"
 build   = "openroad -python -exit flow/checks/swap_top_pins.py build/moosomin_svr/place.odb"
 command = "openroad -python -exit flow/checks/check_top_floorplan.py build/moosomin_svr/place.odb"
 says    = "wrong in lanes [8]"
+needs   = ["build/moosomin_svr/place.odb"]
 
 # Project checks of the routed block (flow/checks.mk), each planted with damage
 [[fault]]
