@@ -16,21 +16,21 @@ register map are given in *moosomin-svr Stokes-Vector Receiver: Design
 Specification* (the Design Specification below) and in *moosomin-svr
 Interface*.
 
-The figures in this document come from the routed block of run T7 (commit
-5a94cf0) and, where named, from run T8, which rebuilt T7's clock tree and
-routing on the same placement, or from run T9, the block of a ``make
-signoff`` run from a clean checkout (commit 01a4394) that stopped in its
-hold ECO. T7 and T8 hold the routed tile of run B4 (commit 14dc6e2), and T9
-the tile of run B5 from the same ``make signoff`` run, whose figures equal
-B4's. Each figure names the run and the check that gave it. The tile is
-signed off, with SIGNOFF PASS on B4 and on B5, and B5 also passed the
-sign-off command's release run. The block is not signed off. Its sign-off
-on T7 ended SIGNOFF OPEN, with 29 checks passed and the wells item of the
-layout comparison open, and on T8 the same item stayed open (section 10).
-T9 carries the fixes of the clock trunk and of the tile views but has no
-final database yet. Figures that rest on the SRAMs' typical-only
-models are marked as estimates, and figures that were not measured are
-named as such.
+The figures in this document come from release 1.0: run T10, the block
+of one ``make signoff`` in a fresh clone of commit 9b51756, and run B6, the
+tile of the same run, unless a figure names another run. Release 1.0 is
+commit eb53cf9, which differs from 9b51756 only in the sign-off
+configuration of one planted fault. Older figures name their runs: T7
+(commit 5a94cf0) and T8, which rebuilt T7's clock tree and routing, hold
+the tile of run B4, and T9 is the block of an earlier clean run that
+stopped in its hold ECO. Each figure names the run and the check that gave
+it. The tile is signed off: SIGNOFF PASS on B6 with ``--record`` and with
+``--release``. The block is signed off on T10: SIGNOFF PASS with
+``--record`` and with ``--release`` on the databases of that run, in a
+second sign-off run after the configuration change (the first failed only
+on that fault's setup).
+Figures that rest on the SRAMs' typical-only models are marked as
+estimates, and figures that were not measured are named as such.
 
 2 Floorplan
 ===========
@@ -195,19 +195,20 @@ pin shapes for each supply and the block's 324 points of section 3.2. The
 block's figures are estimates, because the power of the SRAMs rests on
 their typical-only model and on the specification's 4 mW per SRAM.
 
-=====================  =========  ================  ================  =====
-Level                  Run        VDD               VSS               Limit
-=====================  =========  ================  ================  =====
-tile                   B4         0.22 % (1.51 mV)  0.24 % (1.67 mV)  1.0 %
-block grid, estimate   T7         1.42 % (9.93 mV)  1.43 % (10.0 mV)  2.0 %
-both levels added      B4 and T7  1.64 % (11.4 mV)  1.67 % (11.7 mV)  3.0 %
-left within the 3.0 %  B4 and T7  1.36 % (9.6 mV)   1.33 % (9.3 mV)
-=====================  =========  ================  ================  =====
+=====================  ==========  ================  ================  =====
+Level                  Run         VDD               VSS               Limit
+=====================  ==========  ================  ================  =====
+tile                   B6          0.22 % (1.51 mV)  0.24 % (1.67 mV)  1.0 %
+block grid, estimate   T10         1.56 % (10.9 mV)  1.53 % (10.7 mV)  2.0 %
+both levels added      B6 and T10  1.78 % (12.5 mV)  1.77 % (12.4 mV)  3.0 %
+left within the 3.0 %  B6 and T10  1.22 % (8.5 mV)   1.24 % (8.6 mV)
+=====================  ==========  ================  ================  =====
 
 The specification allows 3.0 % for each supply. Where the chip counts its
 own drop to the feed points (bumps, package and redistribution) against the
-same 3.0 %, 1.36 % (9.6 mV at 0.70 V) is left for it on VDD and 1.33 %
-(9.3 mV) on VSS. The chip's share has
+same 3.0 %, 1.22 % (8.5 mV at 0.70 V) is left for it on VDD and 1.24 %
+(8.6 mV) on VSS. The block's worst drop on VDD is at (408.5, 105.3) um, at
+hold buffer hold8048 (T10 sign-off). The chip's share has
 not been analysed, and no dynamic drop was computed at either level.
 
 4 Clocks
@@ -230,7 +231,7 @@ The constraints assume that each clock pin is driven by a
 edge that arrives at the clock pins was not reported on its own. The
 constraints of both modes limit every transition on the clock paths to
 100 ps (``set_max_transition -clock_path``), which section 4.3 compares with
-T7.
+T10.
 
 4.2 Insertion delay and skew
 ----------------------------
@@ -239,49 +240,44 @@ Insertion delay and skew are listed below in ps, from the block's clock pin.
 Skew is the spread of the registers' mean arrivals. The mean arrival at the
 port registers is the reference of every port budget in section 6.
 
-===========================================  ==============  ============  ==============  =========================
-Figure                                       SS              TT            FF              Run and check
-===========================================  ==============  ============  ==============  =========================
-clk_core, pin to the latest register         464.1           345.9         288.9           T7, ``make check-clocks``
-clk_core skew over 17,098 registers          58.4            52.6          60.1            T7, ``make check-clocks``
-clk_core mean arrival at the port registers  411.5           302.9         240.7           T7 sign-off
-clk_core at the tile clock pins              232.6 to 247.7  not reported  154.7 to 166.9  T7 finish report
-clk_reg, pin to the latest register          243.8           177.5         140.1           T7, ``make check-clocks``
-clk_reg skew over 70 registers               18.9            20.3          20.4            T7, ``make check-clocks``
-clk_reg mean arrival at the port registers   217.0           154.1         118.9           T7 sign-off
-===========================================  ==============  ============  ==============  =========================
+===========================================  ==============  ==============  ==============  ==========================
+Figure                                       SS              TT              FF              Run and check
+===========================================  ==============  ==============  ==============  ==========================
+clk_core, pin to the latest register         486.2           357.7           284.7           T10, ``make check-clocks``
+clk_core skew over 17,098 registers          91.5            55.9            36.5            T10, ``make check-clocks``
+clk_core mean arrival at the port registers  435.2           320.9           254.9           T10 sign-off
+clk_core at the tile clock pins              228.6 to 236.3  177.3 to 184.0  148.0 to 154.0  T10, ``make check-clocks``
+clk_reg, pin to the latest register          206.1           147.7           114.9           T10, ``make check-clocks``
+clk_reg skew over 70 registers               19.1            15.3            13.1            T10, ``make check-clocks``
+clk_reg mean arrival at the port registers   179.6           128.2           99.5            T10 sign-off
+===========================================  ==============  ==============  ==============  ==========================
 
 The block's limits are 595 ps of insertion delay and 100 ps of skew. The four
 blocks share one layout, so the chip balances them by bringing ``clk_core``
 to their four clock pins with equal delay. The chip's registers that
 exchange data with a block (front end, FEC and register bus) are balanced to
 the mean arrival at the block's port registers rather than to its pin. The
-block's trees are balanced at FF, so at SS the tile registers run some tens
-of ps ahead of the controller's.
+block's trees are balanced at FF, so at SS the controller's registers run
+behind the tiles': the controller captures the innermost tiles' sum_out
+121.3 ps after their launch at SS, and 135 hold buffers of the hold ECO
+carry those paths (flat hold slack +0.9 ps at SS, ``make check-flat``, T10).
 
 4.3 Clock edges
 ---------------
 
-On T9's routed block, before its ECO and with its extracted parasitics,
-the tile clock pins spread over 7.9 ps at SS, 6.8 ps at TT and 6.1 ps at
-FF, within the 20 ps of the hop budget, and they sit 228.0 to 236.3 ps
-after the block pin at SS. The block's insertion delay is 486.0, 357.5 and
-284.9 ps and its skew 92.0, 56.0 and 37.0 ps at SS, TT and FF, and the
-worst clock edge is 64.4 ps at SS (``make check-clocks``). The trunk there
-has a buffer at the midpoint of every split and a row for each level, and
-it is wired at double spacing. The spread on T8 was 26.2 ps at SS, mostly
-from coupling between trunk levels that shared one line.
+On T10's final block the tile clock pins spread over 7.4 ps at SS, 6.4 ps
+at TT and 5.7 ps at FF, within the 20 ps of the hop budget, and they sit
+228.6 to 236.3 ps after the block pin at SS. The worst clock edge over all
+21,833 clock-tree pins is 64.5 ps at SS, 59.3 ps at TT and 57.8 ps at FF,
+in both modes, against the limit of 100 ps (``make check-clocks``). Inside
+each tile the registers sit 170.4 ps after the tile's clock pin at SS with
+10.7 ps of skew. The trunk has a buffer at the midpoint of every split and
+a row for each level, and it is wired at double spacing. The spread on T8
+was 26.2 ps at SS, mostly from coupling between trunk levels that shared
+one line.
 
-The 100 ps limit on clock-path transitions entered the constraints after T7
-was built. On T7 the worst edge on any pin of the clock trees is 116.7 ps at
-SS, at the root buffer of one of the controller's gated clocks. Run T8
-rebuilt the clock tree with the far clock gates sized up, and its worst
-edge over all 21,829 clock-tree pins is 76.3 ps at SS, 73.1 ps at TT and
-72.3 ps at FF, in both modes (``make check-clocks``). On T8 the clock
-insertion delay is 464.4, 349.9 and 293.4 ps at SS, TT and FF, and the
-skew 55.8, 49.7 and 56.0 ps.
-The sign-off command's own check of the register clock pins read 47.8 ps at
-most at TT, against its limit of 60 ps.
+The sign-off command's own check of the register clock pins read
+40.2 ps at most at TT on T10, against its limit of 60 ps.
 
 4.4 Crossing between the clocks
 -------------------------------
@@ -296,7 +292,7 @@ synchronizers, and its address, data and read data are held until the
 synchronized handshake selects them. The constraints bound each of these
 paths to one ``clk_core`` period (``set_max_delay -ignore_clock_latency
 1000``) and remove hold across the clocks. The sign-off command's crossing
-check passed 8 of 8 items on T7. A transfer to a core address takes at most
+check passed 8 of 8 items on T10. A transfer to a core address takes at most
 12 ``clk_reg`` cycles while the core runs and is out of reset.
 
 5 Resets
@@ -335,12 +331,12 @@ loads the core side's last read data.
 The exact edges are given in the Design Specification, section 7.2, and
 the outcome of each transfer in *moosomin-svr Interface*, section 3.3. The
 constraints bound each reset pin to its synchronizer at 1,000 ps without a
-hold check, and the recovery check of T7's sign-off passed with 963 ps of
-slack at SS. In test mode the synchronizers are bypassed, so the tester
-drives both resets directly and holds them still during capture. The
-four-state reset simulation of T7's netlist applied both resets together at
-their minimum length and passed. Each reset alone is covered by the RTL
-testbench only.
+hold check, and the recovery check of T10's sign-off passed with 961.6 ps of slack at SS. In
+test mode the synchronizers are bypassed, so the tester drives both resets
+directly and holds them still during capture. The four-state reset
+simulations of T10's netlist applied both resets together at their minimum
+length, and each reset alone at its minimum length, and passed
+(``make -C tests/gate all`` in ``make signoff``).
 
 6 Port timing
 =============
@@ -369,20 +365,22 @@ The register port's budgets are 50 % of the ``clk_reg`` period in each mode.
 The test ports are static in functional mode. The resets carry no budget, as
 section 5 describes.
 
-On T7's sign-off every port path was met in both modes at SS, TT and FF.
-The smallest output setup slack is 109.3 ps at SS (``dec_data[65]``) and the
-smallest output hold slack 34.2 ps at FF (``scan_out[10]``). The block's
-worst hold path at FF runs from ``rx_stokes[290]`` into lane 9 with 3.9 ps
-of slack, so the front end must keep its data at least until the mean
-arrival, as its 0 ps minimum states.
+On T10's sign-off every port path was met in both modes at SS, TT and FF.
+The smallest output setup slack in functional mode is 160.6 ps at SS
+(``dec_data[1]``) and the smallest output hold slack 48.5 ps at FF
+(``dec_data[245]``). The block's worst hold paths are inside it, from lane
+7's ``sum_out`` into the controller (+3.4 ps at SS, +4.6 ps at FF). The
+input ports' own hold slack was not read from this run, so the front end
+must keep its data at least until the mean arrival, as its 0 ps minimum
+states.
 
 7 Scan
 ======
 
 Scan is full scan with muxed scan flops. Both clocks shift at 100 MHz with
 ``scan_en`` and ``test_mode`` high, and the clock gates are open in that
-mode. The chains are listed below with their lengths on T7's netlist, as the
-scan shift simulation traced them.
+mode. The chains are listed below with their lengths on T10's netlist, as
+the scan shift simulation traced them.
 
 =======  ====================  ========  ================================  ==========
 Chains   scan_in and scan_out  Clock     Path                              Flops each
@@ -402,7 +400,7 @@ The tester changes ``scan_en`` and ``test_mode`` only with both clocks at
 the shift rate and at least 10 ns before the next active edge, and holds
 both resets still during capture (Design Specification, section 7.3).
 
-The scan shift simulation of T7's netlist shifted 96 bits through each of
+The scan shift simulation of T10's netlist shifted 96 bits through each of
 the 11 chains and passed. Capture was not simulated, and only functional
 and shift modes were timed, so capture at speed with ``test_mode`` high is
 not covered. The equivalence check compared the netlists with ``scan_en``
@@ -411,7 +409,7 @@ and ``test_mode`` at 0 only.
 8 Power
 =======
 
-The power of T7 was computed by the sign-off command on the final netlist
+The power of T10 was computed by the sign-off command on the final netlist
 with its extracted parasitics, at TT (0.70 V, 25 °C) in functional mode. The
 activity is that of the testbench's sustained workload, 10,000 cycles of
 traffic on every lane without gaps, with history writes and a few register
@@ -423,13 +421,13 @@ specification's 4 mW per SRAM.
 =====================  ==========  =============================================================
 Part                   Power (mW)  Source
 =====================  ==========  =============================================================
-16 lane tiles          123.8       7.74 mW each, from the tile's own sign-off on B4
+16 lane tiles          123.8       7.74 mW each, from the tile's own sign-off on B6
 3 SRAMs, estimate      20.5        4 mW each by the specification, and 8.5 mW from their Liberty
-controller and strips  12.5        clock tree 3.2, registers 3.3, logic 6.0, T7 sign-off
-block, estimate        156.7       T7 sign-off
+controller and strips  12.6        clock tree 3.1, registers 3.3, logic 6.2, T10 sign-off
+block, estimate        156.9       T10 sign-off
 =====================  ==========  =============================================================
 
-Four channels draw about 627 mW on this workload at TT, also an estimate.
+Four channels draw about 628 mW on this workload at TT, also an estimate.
 Power at SS and FF, glitch power (the activity comes from a simulation
 without cell delays), peak current and the power of a running capture were
 not measured.
@@ -485,41 +483,45 @@ svr_lane_func.sdc, svr_lane_shift.sdc                     tile constraints by mo
 
 The tile's Liberty views give every input except ``clk_core`` the kit's
 input transition limit of 320 ps, since each drives kit cells inside the
-tile, and a chip that times the block through them must meet it. On T9 the
-slowest edge at a tile input is 196.8 ps at SS. One SPEF of each level
+tile, and a chip that times the block through them must meet it. On T9's
+routed block the slowest edge at a tile input is 196.8 ps at SS; on T10 the
+sign-off's electrical group passed 13 of 13 items. One SPEF of each level
 serves SS, TT and FF, because the kit has a single extraction model for
-all corners. The block has no Liberty view of its own.
-It is timed flat, from both netlists and both SPEF files, in preference to
-the tile's Liberty views, which are optimistic (section 10). The kit's SRAM
-macros have no layout, so the chip must supply the SRAMs' layout and their
-corner models. ``make views-check`` reads each view back with the tool that
-uses it. The views built from run T8 and B4 passed every read-back.
+all corners. The block has no Liberty view of its own: the chip times it
+flat, from both netlists and both SPEF files, or with the tile's Liberty
+views, which agree with flat timing of T10 within 5.6 ps at SS, 4.4 ps at
+TT and 3.1 ps at FF on every boundary arc (``make check-liberty``). The
+kit's SRAM macros have no layout, so the chip must supply the SRAMs' layout
+and their corner models. ``make views-check`` reads each view back with the
+tool that uses it. The views built from T10 and B6 passed all 75
+read-backs, and the sign-off's rebuilt group held the committed pin-order
+files equal to the built ones.
 
 10 Open items
 =============
 
-The items below are open in the block's pending list, or bear on the chip
-otherwise, each with its figure.
+Nothing is left in the block's or the tile's pending list. The items below
+bear on the chip, each with its figure.
 
 ================  =====================================================  =========================================
 Item              Figure                                                 For the chip
 ================  =====================================================  =========================================
-tile views        The views of B5 are written from the tile's derated    The views may be used for the block's
-                  timing, and on T9's routed block they are within       timing. The block's sign-off slack
-                  6.1 ps of flat timing at SS, TT and FF (``make         through them has not been measured on a
-                  check-liberty``). Through them T9 missed hold before   final database.
-                  its ECO, which the views of B4 hid.
-block sign-off    T9, the block of a clean ``make signoff`` run,         Use T7 and T8 for the figures of the
-                  stopped in its hold ECO, so the block has not been     routed block. Before its ECO T9 missed
-                  signed off on the B5 tile with its R taps. On T8 the   hold at SS by 25.6 ps on paths from the
-                  wells item of lvs failed on B4's L taps, and a tile    inner tiles into the controller, which
-                  with R taps passed the block's lvs 7 of 7 in T7.       the ECO repairs.
+hold into the     At SS the controller captures the innermost tiles'     The block closes these paths itself;
+controller        sum_out 121.3 ps after their launch, because the       the chip needs no margin of its own,
+                  trees are balanced at FF; 135 hold buffers carry       but a change of the block's clock
+                  these paths, with +0.9 ps of flat hold slack at SS     tree must repeat the hold ECO.
+                  (T10).
+block skew        91.5 ps at SS over 17,098 registers, against the       The chip balances the four blocks at
+                  100 ps limit (T10).                                    their clock pins (section 4.2).
+ECO markers       The hold ECO listed 9 new markers of the router's      The sign-off DRC passed, on its
+                  DRC in classes that the routed block carries before    sample of windows (below).
+                  the ECO; the sign-off DRC judges them.
 ================  =====================================================  =========================================
 
 Some checks ran with limits that the chip should know. The sign-off DRC
-ran its deck on 185 of the die's 923 windows, and 137,209 markers in 16
-rules that stock blocks also break were not judged. The kit has no LVS deck,
-so the layout comparison traced metal and vias to the cells' pins and
-extracted no device. The SRAMs were taken as their LEF pins, and the tiles
-as their pins, with their inside checked by their own run. The kit has no
-antenna rules, so no antenna check ran.
+ran its deck on 185 of the die's 923 windows, and 137,335 markers in 17
+rules that stock blocks also break were not judged (T10). The kit has no
+LVS deck, so the layout comparison traced metal and vias to the cells'
+pins and extracted no device. The SRAMs were taken as their LEF pins, and
+the tiles as their pins, with their inside checked by their own run. The
+kit has no antenna rules, so no antenna check ran.

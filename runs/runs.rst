@@ -28,6 +28,8 @@ T7     moosomin_svr  GDS, sign-off   +35.8     0          +5.0       0         0
 T8     moosomin_svr  GDS, sign-off   +31.6     0          +5.0       0         0 (router)   4,945.7      ``moosomin_svr/clock_t8.rst``
 B5     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0            2,128.7      ``moosomin_svr/make_signoff_t9.rst``
 T9     moosomin_svr  ECO (stopped)   +33.1     0          −8.6       0         0 (router)   4,981.2      ``moosomin_svr/make_signoff_t9.rst``
+B6     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0            2,128.7      ``moosomin_svr/make_signoff_t10.rst``
+T10    moosomin_svr  GDS, sign-off   +24.0     0          +4.6       0         0 (router)   4,991.1      ``moosomin_svr/make_signoff_t10.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -50,7 +52,9 @@ a clean checkout: the tile with R taps and generated views, and the block
 with the new trunk and the tiles' input limits. T9's timing is the ECO's
 pass-0 extraction of the routed block, and its area the controller's cell
 area at global route; it stopped in the ECO, and its hold at SS was
-−25.6 ps. The areas are standard-cell
+−25.6 ps. B6 and T10 are the next clean ``make signoff`` run, with the ECO
+check judging new router markers by class; their timing is from sign-off,
+and T10's area is the controller's cell area of sign-off. The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
 on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 ECO check: new markers judged by class, on T9's pass 1
-=====================================================
+======================================================
 
 Change: ``flow/top/eco_extract.tcl`` at 9b51756. The ECO stage's check runs
 the router's DRC over the region of the windows before and after the

@@ -8,9 +8,9 @@ derotates its lane's Stokes vector, rebuilds the field, corrects its phase, slic
 16QAM and adds its share of the tracking statistics to sums that ripple towards
 the controller, which steers the rotation with a constant-modulus law.
 
-![Routed block, run T8](runs/moosomin_svr/final_t8.png)
+![Routed block, run T10](runs/moosomin_svr/final_t10.png)
 
-The routed tile of run B4 is pictured in `runs/svr_lane/b4_final.png`.
+The routed tile of run B6 is pictured in `runs/svr_lane/b6_final.png`.
 
 The design is described in `doc/specification.rst` (function, formats, pipelines,
 clocks, resets, floorplan and sizes), `doc/interface.rst` (ports, register map and
@@ -21,98 +21,96 @@ scan, power and the hand-off views.
 
 ## Status
 
-The RTL, the reference model and the testbench are complete at full size
-(LANES = 16) and agree bit for bit. The lane tile is routed, streamed to GDS
-and signed off. Its latest run, B5, is the tile of one `make signoff` run
-from a clean checkout at commit 01a4394: `signoff run
-signoff/svr_lane.toml --record` gave SIGNOFF PASS (28 passed), and the
-release run on the same database gave SIGNOFF PASS (29 passed). B5 places
-the kit's R tap and carries Liberty views written by the project's
-generator, with the kit's input transition limit on every input.
+Release 1.0 is commit eb53cf9: RTL (frozen at 68a3a88), constraints,
+flow and sign-off configuration as built and signed off. Commits after it
+add run records and documents only. Its figures come from runs B6 (tile)
+and T10 (block) of one `make signoff` in a fresh clone of 9b51756 with an
+empty build folder (`runs/moosomin_svr/make_signoff_t10.rst`), and from the
+block's sign-off runs again on the same databases at eb53cf9.
 
-The block is not signed off. Its run of the same `make signoff`, T9, routed
-without overflow or router marker and stopped in the hold ECO: the window
-route of the hold buffers' nets left 0 router markers, but the check of the
-whole region found 3 new corner-spacing markers on M3, which stops the
-stage. The check now sends those nets back to the router (c4c2a0e), which
-on T9 left 2 of the 3 (`runs/moosomin_svr/make_signoff_t9.rst`).
-Before its ECO, T9 meets setup (+33.1 ps at SS) and misses hold by 25.6 ps
-at SS and 8.6 ps at FF on paths from the inner tiles into the controller,
-which the tile views of record hid until they were written from the tile's
-derated timing. The clock trunk's tile pins now spread over 7.9 ps at SS
-(26.2 ps on T8). The last routed and signed-off database of the block is
-T8 (commit 9e05e56 for the flow, sign-off at ee53f33 and ee69cef): `signoff
-run signoff/moosomin_svr.toml --record` passed 26 groups and left the
-wells item of lvs open, because B4's tiles place the kit's L tap. Release
-1.0 has not been made, because the block has no signed-off database. The
-table gives each target against the latest measured figure.
+- Tile, B6: `signoff run signoff/svr_lane.toml --record` (step
+  so-lane-signoff) gave `SIGNOFF PASS svr_lane: 28 passed`, and `--release`
+  on the same database gave `SIGNOFF PASS svr_lane: 29 passed`
+  (`runs/svr_lane/b6_signoff.txt`).
+- Block, T10: in `make signoff` the block's `--record` run gave `SIGNOFF
+  FAIL moosomin_svr (not signed off): 30 passed; failed: faults`. Every
+  check of the design passed; one of the nine planted faults,
+  swapped_south_pins, could not open the placed block, because the sign-off
+  command's copies of the project leave out built files over 1 MB once the
+  project is over 3 GB and the fault did not name that file among its
+  needs. eb53cf9 adds it, and the block's sign-off ran again on the same
+  databases: `signoff run signoff/moosomin_svr.toml --record` gave `SIGNOFF
+  PASS moosomin_svr: 31 passed`, and `signoff run signoff/moosomin_svr.toml
+  --release` gave `SIGNOFF PASS moosomin_svr: 32 passed` (`runs/moosomin_svr/t10_signoff.txt`). So
+  the block is signed off from the databases of that clean run, but not by
+  a single `make signoff` from end to end: its sign-off step passed only
+  on the second run, after the configuration change.
+- Every other step of that `make signoff` passed: the hold ECO (135 hold
+  buffers in one pass, hold +4.6 ps at FF and +3.4 ps at SS after it), the
+  views of both levels with their read-backs, `make checks` on the final
+  block (flat timing at SS, TT and FF in both modes, clocks, tile Liberty
+  against flat timing, SLVT share, utilization, wells), the gate-level
+  reset and scan simulations of both final netlists, the mutant
+  equivalence proofs and the unit benches.
+
+The table gives each target against the measured figure of B6 and T10
+unless another run is named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| throughput | 1.0 symbol per lane per cycle | 1.0 (`bench_lane_symbols_per_cycle`) | signoff bench, c48843f |
-| tracking loop | at most 32 cycles | 28 at LANES = 16, 24 at 12 | `tests/bench/loop_latency.sh`, 68a3a88 |
+| throughput | 1.0 symbol per lane per cycle | 1.0 (`bench_lane_symbols_per_cycle`) | B6 and T10 sign-off |
+| tracking loop | at most 32 cycles | 28 at LANES = 16, 24 at 12 | `tests/bench/loop_latency.sh` in `make signoff` (so-units) |
 | tile setup at SS after placement | WNS at least −50 ps | 0.0 ps, ideal clocks | B4, 09b37fe |
 | block setup at SS after placement | WNS at least −50 ps | +22.0 ps, ideal clocks | T3, 68a3a88 |
-| tile sign-off, SS and FF, both modes | SIGNOFF PASS | PASS with `--record` and with `--release`: setup +7.9 ps at SS, hold +7.3 ps at FF, 0 DRC | B5, `make signoff` at 01a4394 |
-| tile insertion delay and skew | at most 350 ps and 80 ps | 195.5 ps and 10.7 ps at SS (sign-off) | B5 |
-| tile static IR drop | at most 1.0 % | 0.24 % | B5 |
-| SLVT share | at most 28 % | tile 24.5 %, controller 17.7 % | `make check-slvt`, B4, T8; T9 global route 17.7 % |
-| tile utilization | at least 58 % (die cost) | 65.1 % with taps, die 31.968 x 113.400 um | B5 |
-| channels between tiles | at most 10 um | 3.98 to 4.03 um | `make check-utilization`, T8 |
-| floorplan and scan targets | tile and block checks | 10 of 10 and 8 of 8 pass | B4, T3 |
-| cells at synthesis | 1.5 times the settings of 52,000 (tile) and 28,000 (controller) | tile 15,367, controller 36,512, 282,384 in all | B4, T3 |
-| coverage | 90 % of lines and branches | tile 94.0 % and 92.9 %, block 96.5 % and 94.0 % | `make test`, c48843f |
-| mutants | 85 % and 70 % | tile 30 of 30 and 20 of 20, block 28 of 30 and 18 of 20; the block's four survivors proved equivalent in functional mode (`formal/`) | 1be7317, T8 sign-off |
-| four-state reset, scan shift | no unknown control output, every chain flushed | pass on the routed tile and block: no unknown control output after the full reset or after each reset alone at its minimum length, all 11 block chains flushed | `tests/gate`, B4, T8 |
-| tile Liberty against flat timing | within 15 ps at SS, TT and FF | B5's generated views pass at SS, TT and FF: at most 6.1 ps from flat timing (clock-to-output), 2.9 ps on setup and hold arcs, 1.8 ps from the tile alone | `make check-liberty`, T9 routed, before its ECO |
-| block sign-off, both modes, SS and FF | SIGNOFF PASS | not signed off: T9 stopped in the hold ECO; on T8 26 groups passed, lvs open on the wells item (B4's L taps), 4 groups passed on a rerun | T9, 01a4394; T8, ee53f33 and ee69cef |
-| block setup and hold at sign-off | met | setup +31.6 ps at SS, hold +4.5 ps at FF (slack 42 of 42 items); T9 before its ECO: setup +33.1 ps at SS, hold −25.6 ps at SS and −8.6 ps at FF | T8 sign-off; T9 ECO pass 0 |
-| block static IR drop | at most 2.0 % | 1.42 % on VDD, 1.43 % on VSS | T8 |
-| block insertion delay and skew | at most 595 ps and 100 ps | 486.0 ps and 92.0 ps at SS from the block pin to every register, flat (357.5 and 56.0 at TT, 284.9 and 37.0 at FF) | `make check-clocks`, T9 routed, before its ECO |
-| top's share of insertion delay, spread at the tile pins | at most 345 ps, at most 20 ps | 228.0 to 236.3 ps at SS; spread 7.9 ps at SS, 6.8 at TT, 6.1 at FF (T8: 26.2, 23.6, 21.8) | `make check-clocks`, T9 routed, before its ECO |
-| block routing and DRC | no overflow, no marker, DRC clean | T9: no overflow, 0 router markers after detailed route; its ECO added 3 corner-spacing markers and stopped. T8: sign-off DRC passes | T9, T8 |
-| block LVS | pins on their nets | wires, cells, ports, shorts and opens pass; wells open on B4's L taps; with the tile on R taps lvs passes 7 of 7; not run on T9 | T8, `runs/moosomin_svr/wells_taps.rst` |
-| tile input transition | at most 320 ps at every tile input (the kit's limit, carried by the views) | 196.8 ps at SS, no slew, load or fanout violation in the block | T9 routed, before its ECO |
-| clock transition | at most 100 ps at every clock-tree pin | 64.4 ps at SS, 59.3 at TT, 57.8 at FF over 21,833 pins (T8: 76.3 ps at SS) | `make check-clocks`, T9 routed, before its ECO |
-| hand-off views | each read back by its consumer | every read-back passes; pin-order files equal the built ones | `make views views-check`, T8 |
-| flat timing across the hierarchy, hold per hop | met at SS, TT and FF | T8: met in both modes at every corner, setup +19.6 ps at SS, hold +6.4 ps at FF, hops at least +27.3 ps hold at FF. T9 before its ECO: setup +19.8 ps at SS, hold −28.2 ps at SS on two tile-to-controller hops | `make check-flat`, T8; T9 routed |
+| tile sign-off, SS and FF, both modes | SIGNOFF PASS | PASS with `--record` and with `--release`: setup +7.9 ps at SS, hold +7.3 ps at FF, 0 DRC | B6 |
+| tile insertion delay and skew | at most 350 ps and 80 ps | 195.6 ps and 10.7 ps at SS (sign-off) | B6 |
+| tile static IR drop | at most 1.0 % | 0.24 % | B6 |
+| SLVT share | at most 28 % | tile 24.5 %, controller 17.6 % | `make checks`, B6, T10 |
+| tile utilization | at least 58 % (die cost) | 65.1 % with taps, die 31.968 x 113.400 um | B6 |
+| channels between tiles | at most 10 um | 3.98 to 4.03 um | `make checks`, T10 |
+| floorplan and scan targets | tile and block checks | 10 of 10 and 8 of 8 pass | B4, T3; in `make test` |
+| cells at synthesis | 1.5 times the settings of 52,000 (tile) and 28,000 (controller) | tile 15,367, controller 36,493 | B6, T10 sign-off |
+| coverage | 90 % of lines and branches | tile 94.0 % and 92.9 %, block 96.5 % and 94.0 % | B6 and T10 sign-off; `make test` |
+| mutants | 85 % and 70 % | tile 30 of 30 and 20 of 20, block 28 of 30 and 18 of 20; the block's four survivors proved equivalent in functional mode (`formal/`) | B6 and T10 sign-off |
+| four-state reset, scan shift | no unknown control output, every chain flushed | pass on the final tile and block: no unknown control output after the full reset or after each reset alone at its minimum length, all 11 block chains flushed | `tests/gate` in `make signoff`, B6, T10 |
+| tile Liberty against flat timing | within 15 ps at SS, TT and FF | at most 5.6 ps (clock-to-output at SS), 3.0 ps on setup and hold arcs, 1.8 ps from the tile alone, every lookup inside the tables | `make checks`, T10 |
+| block sign-off, both modes, SS and FF | SIGNOFF PASS | PASS with `--record` (31 passed) and with `--release` (32 passed), on the second sign-off run of the databases (see above) | T10, eb53cf9 |
+| block setup and hold at sign-off | met | setup +24.0 ps at SS, hold +3.4 ps at SS and +4.6 ps at FF, both modes (42 of 42 slack items) | T10 sign-off |
+| block static IR drop | at most 2.0 % | 1.56 % on VDD, 1.53 % on VSS (estimate: the SRAMs' power rests on their typical model) | T10 sign-off |
+| block insertion delay and skew | at most 595 ps and 100 ps | 486.2 ps and 91.5 ps at SS from the block pin to every register, flat (357.7 and 55.9 at TT, 284.7 and 36.5 at FF) | `make checks`, T10 |
+| top's share of insertion delay, spread at the tile pins | at most 345 ps, at most 20 ps | 228.6 to 236.3 ps at SS; spread 7.4 ps at SS, 6.4 at TT, 5.7 at FF | `make checks`, T10 |
+| block routing and DRC | no overflow, no marker, DRC clean | no overflow, 0 router markers after detailed route and after the ECO; sign-off DRC passes | T10 |
+| block LVS | pins on their nets | 7 of 7, wells included | T10 sign-off |
+| clock transition | at most 100 ps at every clock-tree pin | 64.5 ps at SS, 59.3 at TT, 57.8 at FF over 21,833 pins | `make checks`, T10 |
+| flat timing across the hierarchy, hold per hop | met at SS, TT and FF | met in both modes at every corner: setup +19.8 ps at SS, hold +0.9 ps at SS, +3.6 at TT, +1.4 at FF; all 426 hop lines pass | `make checks`, T10 |
+| hand-off views | each read back by its consumer | all 75 read-backs pass; pin-order files equal the built ones (sign-off's rebuilt group) | `make views views-check`, T10 and B6 |
+| tile input transition | at most 320 ps at every tile input (the kit's limit, carried by the views) | 196.8 ps at SS, no slew, load or fanout violation | T9 routed, before its ECO (T10 passes the sign-off's electrical group, 13 of 13) |
 
 RTL freeze: the RTL is frozen at commit 68a3a88. After it, an RTL change needs
 a reason from a report, a review or a failing test. The tile's die-area goal
 of 3,990 um², from 2,128.7 um² of cells at 58 % utilization, stands in the
 locked tile limits, and the tile's die of 3,625.2 um² meets it.
 
-Open items:
+Open items (nothing is left in `signoff/pending`):
 
-- The block has no signed-off database (`block_eco` in `signoff/pending`).
-  `make signoff` from a clean
-  checkout (T9) stopped in the hold ECO: the window route left 0 router
-  markers, but the router's DRC over the region found 3 new corner-spacing
-  markers on M3. The stage now routes the nets of such markers again as a
-  whole (c4c2a0e), and on T9 that left 2 of them at the same places. The
-  routed block carried 241 markers of the same check in that region before
-  the ECO (18 of them corner spacing) that the router counts as clean, and
-  T7 and T8 passed sign-off DRC with such markers, so the guard must judge
-  new markers by the sign-off deck. The block's sign-off, views, checks
-  and gate-level simulations did not run on T9.
-- The block's hold through B5's views: T9's routed block misses hold
-  before its ECO by 25.6 ps at SS and 8.6 ps at FF on the inner tiles'
-  sum_out into the controller, which the views of B4 hid. The ECO repairs
-  it, and the block's sign-off slack through the new views has not yet
-  been measured on a final database.
-- Block skew at SS rose to 92.0 ps on T9 (limit 100 ps), because the trunk
-  gained a level and the trees are balanced at FF, so the controller's
-  registers run up to 125 ps after the inner tiles' launch at SS. The hold
-  ECO carries those paths.
-- The wells item of the block's lvs failed on T8 because B4's tiles place
-  the kit's L tap. A tile with R taps passed the block's lvs 7 of 7 in T7's
-  GDS (`runs/moosomin_svr/wells_taps.rst`), and B5 places R taps, but the
-  block's lvs has not run on B5.
+- The block's sign-off passed on its second run, after the fault
+  configuration change of eb53cf9; a single `make signoff` from a clean
+  checkout at eb53cf9 or later has not been run to its end.
+- The ECO stage's check lists new markers of the router's DRC that fall in
+  classes which the routed block already carries before the ECO (T10: one
+  corner-spacing and one end-of-line keep-out marker on M3 between two
+  nets, seven on one net), and leaves them to the sign-off DRC. That DRC
+  runs its deck on 185 of the die's 923 windows, so whether a window
+  covered those places was not read (`runs/moosomin_svr/eco_guard_t9.rst`).
+- At SS the controller captures the inner tiles' sum_out about 121 ps after
+  their launch, since the trees are balanced at FF; 135 hold buffers of the
+  ECO carry these paths, and the flat hold slack there is +0.9 ps at SS.
+- The block's skew at SS is 91.5 ps against its 100 ps limit.
 
 ## Known weaknesses
 
 - Four mutants of the draw survive at the block level (28 of 30 and 18 of 20
-  on T8's sign-off). Three are in the RAM wrappers' held read data and
+  on T10's sign-off). Three are in the RAM wrappers' held read data and
   read-done flags (mutants 19, 22 and 98), and one is an extra capture read
   in the bridge (90). `formal/` proves all four equivalent to the design in
   functional mode, with the clock gates modelled as built, scan_en at 0, at
@@ -157,8 +155,10 @@ same conditions. The floorplan and scan target checks run on each level's
 placed database, and `signoff run --early` on each level's global
 placement. The parts run side by side on fixed core counts, set for 15
 cores by the `TEST_*` variables of the Makefile, and the command fails if
-any part fails. It passed in 17 min 0 s in a fresh clone of 19ee7f8 on
-the 15 cores of this machine, while the block's checks ran beside it.
+any part fails. It passed in 28 min 41 s in a fresh clone of eb53cf9 (CI
+set, HOME empty) on 4 of this machine's cores, while the block's two
+sign-off runs held the other 11; on all 15 cores it took 17 min 0 s
+(19ee7f8).
 
 The implementation stages are make targets: `make help` lists them. Each stage
 saves a database under `build/` and runs again only when the content of its
@@ -181,7 +181,16 @@ n-well to tap check of the block's GDS (`make checks`), the four-state
 reset and scan shift simulations of the final netlists with each reset
 alone (`make -C tests/gate all`), the mutant equivalence proofs (`make -C
 formal all fault`) and the loop-latency bench. It takes several hours and
-runs outside CI.
+runs outside CI: 3 h 31 min for B6 and T10 on this machine's 15 cores.
+
+The hand-off views are built from the final databases with `make views`
+and read back with `make views-check` (both part of `make signoff`), into
+`build/views/`; `doc/integration.rst` lists them. A release adds, after
+`make signoff`, the sign-off command's release runs on the same databases:
+
+    signoff run signoff/svr_lane.toml --release --out build/signoff/svr_lane.release
+    signoff run signoff/moosomin_svr.toml -D top_build=build/moosomin_svr --release \
+      --out build/signoff/moosomin_svr.release
 
 ## Tools
 
