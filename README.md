@@ -155,10 +155,9 @@ same conditions. The floorplan and scan target checks run on each level's
 placed database, and `signoff run --early` on each level's global
 placement. The parts run side by side on fixed core counts, set for 15
 cores by the `TEST_*` variables of the Makefile, and the command fails if
-any part fails. It passed in 28 min 41 s in a fresh clone of eb53cf9 (CI
-set, HOME empty) on 4 of this machine's cores, while the block's two
-sign-off runs held the other 11; on all 15 cores it took 17 min 0 s
-(19ee7f8).
+any part fails. It passed in 13 min 22 s in a fresh clone of 667644f (CI
+set, HOME empty) on the 15 cores of this machine, and in 28 min 41 s on
+eb53cf9 on 4 cores while the block's two sign-off runs held the other 11.
 
 The implementation stages are make targets: `make help` lists them. Each stage
 saves a database under `build/` and runs again only when the content of its
