@@ -1,0 +1,65 @@
+# ============================================================================
+# image.py  Picture of the controller with the ECO's cells marked
+# ============================================================================
+
+import os
+import re
+
+import pya
+
+LAYERS = [
+    ("M1", 19, 0xcccccc, 0xaaaaaa),
+    ("M2", 20, 0x9fc5e8, 0x6fa8dc),
+    ("M3", 30, 0xffe599, 0xf1c232),
+    ("M4", 40, 0xb4a7d6, 0x8e7cc3),
+    ("M5", 50, 0xd9534f, 0xd9534f),
+]
+MARK = (1000, 0)
+MARGIN = 12.0
+
+view = pya.LayoutView()
+index = view.load_layout(os.environ["GDS"], False)
+layout = view.cellview(index).layout()
+top = view.cellview(index).cell
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.max_hier()
+view.clear_layers()
+
+for name, number, fill, frame in LAYERS:
+    layer = pya.LayerPropertiesNode()
+    layer.source = f"{number}/0@1"
+    layer.name = name
+    layer.fill_color = fill
+    layer.frame_color = frame
+    layer.dither_pattern = 0
+    layer.transparent = True
+    view.insert_layer(view.end_layers(), layer)
+
+# New cells from the edit report, drawn on a layer of their own in this view only
+boxes = []
+added = re.compile(r"^\s+added\s+\S+\s+\S+\s+\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+for line in open(os.environ["EDIT_REPORT"]):
+    match = added.match(line)
+    if match:
+        boxes.append(pya.DBox(*map(float, match.groups())))
+if not boxes:
+    raise SystemExit("image: no added cell in the edit report")
+mark = layout.layer(*MARK)
+for box in boxes:
+    top.shapes(mark).insert(box)
+layer = pya.LayerPropertiesNode()
+layer.source = f"{MARK[0]}/{MARK[1]}@1"
+layer.name = "ECO cells"
+layer.fill_color = 0x00b050
+layer.frame_color = 0x006400
+layer.width = 3
+layer.dither_pattern = 1
+view.insert_layer(view.end_layers(), layer)
+
+region = boxes[0]
+for box in boxes[1:]:
+    region = region + box
+view.zoom_box(region.enlarged(MARGIN, MARGIN))
+view.save_image(os.environ["PNG"], 1600, 1000)

@@ -69,7 +69,7 @@ unless another run is named.
 | tile utilization | at least 58 % (die cost) | 65.1 % with taps, die 31.968 x 113.400 um | B6 |
 | channels between tiles | at most 10 um | 3.98 to 4.03 um | `make checks`, T10 |
 | floorplan and scan targets | tile and block checks | 10 of 10 and 8 of 8 pass | B4, T3; in `make test` |
-| cells at synthesis | 1.5 times the settings of 52,000 (tile) and 28,000 (controller) | tile 15,367, controller 36,493 | B6, T10 sign-off |
+| cells at synthesis | 1.5 times the settings of 31,000 (tile) and 28,000 (controller) | tile 15,367, controller 36,493 | B6, T10 sign-off |
 | coverage | 90 % of lines and branches | tile 94.0 % and 92.9 %, block 96.5 % and 94.0 % | B6 and T10 sign-off; `make test` |
 | mutants | 85 % and 70 % | tile 30 of 30 and 20 of 20, block 28 of 30 and 18 of 20; the block's four survivors proved equivalent in functional mode (`formal/`) | B6 and T10 sign-off |
 | four-state reset, scan shift | no unknown control output, every chain flushed | pass on the final tile and block: no unknown control output after the full reset or after each reset alone at its minimum length, all 11 block chains flushed | `tests/gate` in `make signoff`, B6, T10 |
