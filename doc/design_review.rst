@@ -13,7 +13,8 @@ of the reference model showed two faults in the fixes (S5 and S6), and the
 analysis of a surviving mutant showed a hazard in the register bridge (S7).
 They were reviewed in the same way. Each finding is
 listed below with the fix that the specification carries and the test or
-run that covers it.
+run that covers it. The change plan of release 1.1 had a review of its own
+(section 3).
 
 2 Findings
 ==========
@@ -76,4 +77,56 @@ S7    A register reset opened the clock gate of the         minor     That gate 
       register side's held access, which reloaded from                reset. The held access has no reset of      reasoning, the fix is in the RTL
       the port pins while the core side could still be                its own.
       finishing the dropped transfer with it.
+====  ====================================================  ========  ==========================================  ==========================================
+
+3 Change review for release 1.1
+===============================
+
+The plan for release 1.1, DEC_EN in CONTROL built as an engineering change
+on release 1.0's routed block, was reviewed in the same way by a reviewer
+who had the requirements, the specification, the interface, the RTL that
+the change touches and the plan. The plan was changed for each finding
+below.
+
+====  ====================================================  ========  ==========================================  ==========================================
+ID    Failing case                                          Severity  Fix or reason for none                      Test or run
+====  ====================================================  ========  ==========================================  ==========================================
+C1    Release 1.0's finish stage fills every empty site,    serious   The ECO removes only the filler cells       ECO sign-off run with the frozen table:
+      so the new cells have no free site, and placing                 under its new cells and fills the sites     placement passes, cells moved 0, cells
+      them would remove cells of the start database,                  left over again. The frozen placement       removed within the goal. The ECO's run
+      which the frozen placement and a goal of no                     counts no filler cell, so the               record lists the fillers taken out.
+      removed cells forbid.                                           configuration needs no exception for
+                                                                      them. Cells removed are counted without
+                                                                      fill, and the filler width removed is
+                                                                      bound to the new cells' width
+                                                                      (specification, section 12.2).
+C2    Making release 1.0's hold ECO stage remove or         serious   Release 1.0's scripts stay as they are.     whole-die router check before and after
+      reject the 9 router markers that it listed on run               The 9 markers are judged from the kit's     the ECO, and the ECO's sign-off DRC
+      T10 changes release 1.0's database, so the ECO                  rules and by the sign-off DRC on windows
+      would start from a layout that was never released,              that hold them. Real ones stand in
+      and the rule alone stops the 1.0 build on them.                 signoff/pending against release 1.0 with
+                                                                      their figure, the ECO stage removes them,
+                                                                      and the nets rerouted count their nets.
+                                                                      None of the 9 is in the layout: each
+                                                                      comes from the tiles of the router's
+                                                                      check, and the metal meets the rules
+                                                                      there (run record of T10's markers).
+C3    A write's acknowledge reaches reg_ack through two     serious   The exact cycle is given from the           bench run ``registers``: first and last
+      clk_reg synchronizer stages and a register, 10 to               core-side update U (first flagged word      flagged words at U − 7 and U − 8, with U
+      15 ns after the core-side update and up to 20 ns                driven in cycle U − 7), and against         computed from the bench's own clock
+      when a stage resolves late. The clocks are                      reg_ack only a bound: the flags change 9    edges and the stated bridge latency,
+      asynchronous, so no exact clk_core cycle can be                 to 14 clk_core cycles before reg_ack        since the bench does not probe inside
+      given from reg_ack to the first flagged word.                   rises (specification, sections 6.1 and      the block. The bound is checked at the
+                                                                      6.5).                                       ports for every CONTROL write.
+C4    The ECO's sign-off configuration reads patched        minor     ``make eco1-sources`` copies release 1.0's  CI on a clean checkout
+      sources, which a clean checkout lacks, so CI fails              sources to build/eco1/src and applies the
+      unless the patches are applied first.                           patches of eco/, and CI calls it before
+                                                                      the ECO configuration's checks.
+C5    A CONTROL write that waits through a core reset is    minor     The interface's table of where requests     bench run ``bridge``: a DEC_EN write
+      issued again after it, so DEC_EN can be 1 one cycle             meet gives the outcome: DEC_EN is updated   pending across a core reset of minimum
+      after the reset ends and the first words after the              at edge c + 4, and every word taken after   length, falling from 3.0 ns before to
+      reset leave flagged.                                            the reset is flagged.                       1.4 ns after the request is registered
+C6    dec_valid and DEC_EN are both cleared by the core     minor     The gate-level reset check reads the new    four-state reset simulation of the ECO
+      reset, so the port-level four-state check shows                 register after a core reset at its          netlist
+      nothing new for the bit.                                        minimum length.
 ====  ====================================================  ========  ==========================================  ==========================================

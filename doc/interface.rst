@@ -49,6 +49,14 @@ Words with rx_valid low are processed and their decisions appear with
 dec_valid low. They add nothing to the tracking statistics. For 16 cycles
 after the core reset ends, rx_valid is ignored.
 
+dec_valid and dec_mark are also low while DEC_EN (CONTROL bit 3) is 0,
+which it is after every core reset. dec_data does not depend on DEC_EN.
+Software sets DEC_EN once the receiver is configured. Release 1.0 had no
+DEC_EN and flagged every valid word from the reset on. With DEC_EN set,
+release 1.1 behaves exactly as release 1.0. The edge at which a write of
+DEC_EN takes effect, and its bound against reg_ack, are given in section
+6.5 of the specification.
+
 3 Register port
 ===============
 
@@ -79,7 +87,7 @@ Addresses count 32-bit words. Fields not listed read 0.
 Address          Name             Type  Reset        Fields
 ===============  ===============  ====  ===========  =======================================================
 0x0000           ID               RO    0x5356_0010  [31:16] 0x5356, [7:0] LANES
-0x0001           CONTROL          RW    0x0000_0007  [0] TRACK_EN, [1] PHASE_EN, [2] HISTORY_EN
+0x0001           CONTROL          RW    0x0000_0007  [0] TRACK_EN, [1] PHASE_EN, [2] HISTORY_EN, [3] DEC_EN
 0x0002           GAINS            RW    0x0000_3367  [3:0] tracker gain k, [6:4] averaging β, [10:8] phase gain g,
                                                      [13:12] flip shift f
 0x0003           QUADRANT         RW    0x0000_0000  [1:0] west half offset, [3:2] east half offset
@@ -97,6 +105,11 @@ Address          Name             Type  Reset        Fields
 GAINS holds k = 7, β = 6, g = 3 and f = 3 after reset. The coefficient
 registers read the bus value of section 5.7 of the specification.
 
+DEC_EN was added in release 1.1 and resets to 0, so CONTROL keeps its reset
+value of 0x0000_0007. In release 1.0 bit 3 read 0 and writes ignored it.
+Like the rest of CONTROL, DEC_EN is cleared by the core reset and kept
+through a register reset.
+
 3.3 Where requests meet
 -----------------------
 
@@ -111,11 +124,27 @@ register read of a RAM while the engine writes it          the read waits for th
 history read of the entry being written in that cycle      returns the new entry, since the read follows the write
 capture read during a capture                              returns the RAM contents, old or new, by word position
 write to CAPTURE while BUSY                                ignored, the running capture goes on unchanged
-write to GAINS, QUADRANT or CONTROL                        takes effect on the bus from the next cycle, while the
+write to GAINS, QUADRANT or CONTROL bits 2:0               takes effect on the bus from the next cycle, while the
                                                            tracker and tiles run, and reaches lane k's tile later by
                                                            its hop count
+write that changes DEC_EN while words are in flight        with the update at edge U, the flags of the word driven in
+                                                           cycle U − 7 and of every later word take the new value,
+                                                           and those of earlier words the old one. The flags change
+                                                           at the ports in cycle U + 1, more than 9 and at most 14
+                                                           clk_core cycles before reg_ack rises. Decisions in the
+                                                           tiles are not affected.
 write to a read-only or unlisted address                   acknowledged, no effect
 core reset while a transfer waits for its acknowledge      the transfer is issued again after the reset
+DEC_EN write that waits through a core reset               issued again, it updates DEC_EN at edge c + 4 with
+                                                           rst_core_n high from cycle c, the first edge after R
+                                                           releases. DEC_EN is 1 from cycle c + 4, one cycle after
+                                                           the reset ends, so every word taken after the reset (from
+                                                           the word of cycle c + 19) is flagged.
+core reset while DEC_EN is 1                               with rst_core_n low in cycle f, the flags are low from
+                                                           cycle f + 2 and DEC_EN is 0 from cycle f + 2. Words taken
+                                                           after the reset leave with their flags low until DEC_EN
+                                                           is written again.
+register reset alone while DEC_EN is 1                     DEC_EN is kept and the flags go on without a gap
 core reset after a write's acknowledge                     the reset clears the written register
 core reset after a read's acknowledge                      the read completes with the data from before the reset
 register reset during a transfer                           the transfer is dropped on the register side, the core

@@ -27,7 +27,9 @@ stalls.
 The ports, the register map and every rule at a shared resource are given
 in *moosomin-svr Interface*. This document gives the function, the
 arithmetic and the timing from which the reference model and the RTL are
-written.
+written. It describes release 1.1, which adds the decision enable DEC_EN
+(section 6.1) to release 1.0 as an engineering change on the routed block
+(section 12).
 
 1.1 Notation
 ------------
@@ -457,6 +459,21 @@ word_mark is held low together with word_valid, and rx_mark is not
 qualified by rx_valid. The broadcast registers and the seven registers
 after them are cleared by R.
 
+In release 1.1 the last of the eight registers of each flag loads its
+input ANDed with DEC_EN (CONTROL bit 3), so dec_valid and dec_mark are
+still driven straight from registers. While DEC_EN is 0 both flags are low,
+and dec_data and the rest of the block are unaffected. DEC_EN is cleared by
+R, so after a core reset no word is flagged until software sets it. With
+DEC_EN set the block behaves exactly as release 1.0, which had no DEC_EN.
+
+A CONTROL write updates DEC_EN at the edge U that raises the core side's
+acknowledge (section 6.5). The flag registers load with the new value from
+edge U+1, which carries the flags of the word driven in cycle U−7. So after
+a write that sets DEC_EN the first flagged word is the one driven in cycle
+U−7, and after a write that clears it the last flagged word is the one
+driven in cycle U−8. At the ports the flags follow the new value from cycle
+U+1.
+
 6.2 History
 -----------
 
@@ -519,6 +536,47 @@ register are outside the core reset. The acknowledge follows the
 synchronized request, so it clears from any start state. The core side
 starts no access while the core is in reset. A register write takes effect
 in the same edge that raises the acknowledge.
+
+The latency of a core transfer is counted from the clk_reg edge R0 at
+which the register side registers the request. That is the first clk_reg
+edge at which reg_req is high and the register side is idle. It is idle
+from the fourth clk_reg edge after the reg_ack of a core transfer, once the
+acknowledge has fallen through its synchronizer, and from the third
+clk_reg edge after rst_reg_n rises. A BRIDGE_STATUS transfer leaves it
+idle. The steps of a transfer that no reset meets are listed below.
+
+=================================================  ==========================================
+Step                                               Edge
+=================================================  ==========================================
+request registered on the register side            clk_reg edge R0
+request through the core side's synchronizer       first and second clk_core edges after R0
+register written, acknowledge raised               U, the third clk_core edge after R0
+acknowledge through the register side's            first and second clk_reg edges after U
+synchronizer
+reg_ack raised                                     third clk_reg edge after U
+=================================================  ==========================================
+
+These counts hold when each synchronizer's first stage takes its input at
+the first edge after it changes, as in RTL simulation, where the clk_reg
+edges of the testbench never meet a clk_core edge. In silicon a first stage
+that samples its input as it changes may resolve one edge later, which
+moves U or reg_ack by one edge of its clock.
+
+The first clk_reg edge after U falls within one clk_reg period (5 ns) after
+it, so reg_ack rises more than 10 ns and at most 15 ns after U. The clocks
+are asynchronous, so no exact clk_core cycle can be given between reg_ack
+and the ports. A write of DEC_EN changes the flags at edge U+1, which is
+more than 9 ns and at most 14 ns before reg_ack rises. The flags have
+therefore changed before reg_ack rises, by at most 14 cycles of clk_core,
+or 19 when the acknowledge synchronizer resolves one edge late. Software
+that has seen reg_ack can rely on the new value at the ports.
+
+A DEC_EN write that waits through a core reset is issued again once R
+releases. The request has long passed the synchronizer, so the access
+happens in the first cycle without R, and U is edge c+4 when rst_core_n is
+high from cycle c (section 7.2). DEC_EN is then 1 from cycle c+4, one cycle
+after the reset ends, and every word that the block takes after the reset,
+from the word driven in cycle c+19 on, is flagged.
 
 6.6 Settings
 ------------
@@ -804,3 +862,99 @@ channel between tiles, um        10      the gap between neighbouring tiles
 tile aspect ratio, height        3.5     the tile's die, width 1
 ===============================  ======  ==========================================
 
+12 Release 1.1 engineering change
+=================================
+
+Release 1.1 adds DEC_EN as an engineering change on release 1.0's routed
+block. Release 1.0's RTL, testbench, model and scripts are kept as they are,
+so that make rebuilds that block. The RTL, model and testbench changes are
+patches in ``eco/``, which ``make eco1-sources`` applies to a copy in
+``build/eco1/src``, and the sign-off run of the changed block reads that
+copy. The ECO script edits release 1.0's final database, and the
+equivalence check compares the edited netlist with the patched RTL register
+by register.
+
+12.1 Cells and nets
+-------------------
+
+The cells that the ECO adds are listed below. Each takes the threshold
+voltage of the filler cells whose sites it takes. The widths are those of
+the kit's cells.
+
+=======  =====  ==========  ===================================================================
+Cell     Count  Width (um)  Function
+=======  =====  ==========  ===================================================================
+SDFHx1   1      1.350       DEC_EN register on CONTROL's gated clock, in the controller's clk_core
+                            scan chain directly after track_enable
+INVx1    1      0.162       DEC_EN from the register's QN
+AND2x2   2      0.648       DEC_EN gate at the D pins of the dec_valid and dec_mark registers
+AND5x1   4      1.728       address bits 15:1 all zero (three gates), and the CONTROL access
+NOR3x1   1      0.594       live access: synchronized request, no core reset, address bit 0 set
+AO21x1   1      0.324       DEC_EN into the D pin of core_rdata[3] on a CONTROL access
+total    10     4.806
+=======  =====  ==========  ===================================================================
+
+The register's D pin joins the existing net that already loads
+``reset ? 0 : access_wdata[3]`` into tracker_gain[3] and capture_lane[3], so
+no cell is needed for the reset value. The read-back gates take the inverted
+outputs of the access_addr registers. The CONTROL access is the synchronized
+request without an acknowledge, no core reset and access_addr = 0x0001,
+which is the core side's access decode of section 6.5 for that address.
+
+The ECO adds 10 nets: the register's QN, DEC_EN, the two gated flag inputs
+and the six outputs of the read-back gates. The 26 existing nets that gain
+or lose a pin are listed below.
+
+=====  ==========================================  ==========================================================
+Count  Net                                         Change
+=====  ==========================================  ==========================================================
+1      QN of track_enable                          gains the new register's SI pin and loses the first pin
+                                                   of the chain after it (a hold buffer on release 1.0),
+                                                   which moves to the new register's QN
+1      CONTROL's gated clock                       gains the new register's clock pin
+1      scan enable at track_enable                 gains the new register's SE pin
+1      ``reset ? 0 : access_wdata[3]``             gains the new register's D pin
+2      D inputs of dec_valid and dec_mark          each loses its register's D pin and gains an AND2 input
+1      D input of core_rdata[3]                    loses the register's D pin and gains the AO21 input
+16     QN of access_addr[15:0]                     each gains a read-back gate input
+3      QN of the synchronized request, the core    each gains a read-back gate input
+       reset, QN of the acknowledge
+=====  ==========================================  ==========================================================
+
+The new register goes before the hold buffer, on the same clock as
+track_enable, because the register after the buffer sits on a later clock
+branch. Placed behind the buffer, it missed hold at FF by 11.5 ps on the
+first trial.
+
+Every cell is placed in a run of filler cells next to the mean of its
+pins' cells and takes the threshold voltage of those filler cells, so that
+no sliver of another implant is left beside it. The filler cells that the
+cell covers are removed, and the sites left over are filled again. A
+signal wire or via on M1 or M2 over a new cell stood over fill in release
+1.0 and now blocks the cell's pins, so its net is routed again as a whole
+too. On release 1.0's layout 21 such nets lie over the ten cells, and the
+ECO routes 57 nets in all.
+
+12.2 Targets
+------------
+
+The targets of the ECO's own sign-off follow from these cells and nets. The
+sign-off command counts no filler cell among the cells added or removed.
+The new paths are short and local to the controller, and the ECO adds no
+repair buffer.
+
+======================  ============  ===============================================================
+Target                  Goal          Basis
+======================  ============  ===============================================================
+cells added             10            the cells of section 12.1
+cells removed           0             no cell of release 1.0 is replaced, filler cells aside
+cells resized           0             no cell of release 1.0 changes its size
+cells moved             0             every cell of release 1.0 keeps its place
+nets rerouted           at most 64    57 routed by the ECO (section 12.1) and up to 7 more that
+                                      the whole-die check can send back to the router
+======================  ============  ===============================================================
+
+The filler cells removed cover at least the 4.806 um of the new cells in
+their rows. Where a filler cell reaches beyond a new cell, its remainder is
+filled again, so no site is left empty and no filler cell is removed
+beyond the new cells' rows and widths.

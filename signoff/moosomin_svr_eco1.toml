@@ -19,13 +19,34 @@ synth = "$eco_build/synth.v"
 odb   = "$eco_build/final.odb"
 gds   = "$eco_build/final.gds"
 
-# Release 1.0's routed block, kept but for the filler cells under the new
-# cells, which the ECO takes out and places again around them.
+# Release 1.0's routed block. The ECO removes the filler cells under its new
+# cells and fills the sites left over again, since the finish stage filled
+# every empty site. The check counts no filler cell, so they need no
+# exception, and an exception that matches no change fails it.
 [frozen]
-start  = "$top_build/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "ECO1_FILLER_*"]
-reason = "the finish stage fills every empty site, so the ECO removes the filler cells under its new cells and fills the sites left over afterwards"
+start = "$top_build/final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# The ECO's own targets, derived in the Design Specification, section 12.2
+[[goal]]
+figure = "cells_added"
+max    = 10
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 64
 
 # Modes
 [[mode]]

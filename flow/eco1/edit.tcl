@@ -81,6 +81,8 @@ proc new_net {name} {
   return $net
 }
 
+# Instance names differ from every net name, since SPEF reads NAME:N as a pin
+# of an instance where both exist.
 proc new_cell {master name connections} {
   global block db
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -102,35 +104,32 @@ proc move_pin {inst pin net} {
   $iterm connect $net
 }
 
-# DEC_EN register on CONTROL's gated clock, in the scan chain just ahead of
-# track_enable's successor. The chain may run through hold buffers, which
-# stay between track_enable and the new register.
+# DEC_EN register on CONTROL's gated clock, next in the scan chain after
+# track_enable and on the same clock. The first cell of the chain's path
+# after track_enable, a hold buffer or the next register's SI pin, moves to
+# the new register's QN. Behind a hold buffer the next register sits on a
+# later clock branch, and on the first trial a register placed after the
+# buffer missed hold at FF by 11.5 ps in that hop.
 set enable_n  [new_net regfile.decision_enable_n]
 set enable    [new_net regfile.decision_enable]
 set chain_net [pin_net $track_enable QN]
-set successor {}
-while {$successor eq ""} {
-  set next ""
-  foreach iterm [$chain_net getITerms] {
-    set cell [$iterm getInst]
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { set successor $cell }
-    if {[string match {BUF*} [[$cell getMaster] getName]] && [$iterm isInputSignal]} {
-      set next [pin_net $cell Y]
-    }
-  }
-  if {$successor eq ""} {
-    if {$next eq ""} { error "eco1: the scan chain after track_enable ends at [$chain_net getName]" }
-    set chain_net $next
-  }
+set chain_pin {}
+foreach iterm [$chain_net getITerms] {
+  set cell [$iterm getInst]
+  if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} { lappend chain_pin [list $cell SI] }
+  if {[string match {BUF*} [[$cell getMaster] getName]] && [$iterm isInputSignal]} { lappend chain_pin [list $cell A] }
+}
+if {[llength $chain_pin] != 1} {
+  error "eco1: [llength $chain_pin] scan paths leave track_enable on [$chain_net getName]"
 }
 # Synthesis names the register after the net on its output, which is
 # broadcast's input, and the ECO gives it the same name for the equivalence
 # check.
 set register [new_cell SDFHx1_ASAP7_75t_L {broadcast.decision_enable$_SDFF_PN0_} [list \
   CLK [pin_net $track_enable CLK] D $write_bit SE [pin_net $track_enable SE] SI $chain_net QN $enable_n]]
-move_pin $successor SI $enable_n
+move_pin {*}[lindex $chain_pin 0] $enable_n
 lappend touched [[pin_net $track_enable CLK] getName] [$write_bit getName] [[pin_net $track_enable SE] getName]
-set inverter [new_cell INVx1_ASAP7_75t_R eco1_decision_enable [list A $enable_n Y $enable]]
+set inverter [new_cell INVx1_ASAP7_75t_R eco1_decision_enable_inverter [list A $enable_n Y $enable]]
 
 # Flags: the last register of each delay line loads its input and DEC_EN
 set gates {}
@@ -151,18 +150,18 @@ set low  [new_net eco1_address_low_zero]
 set live [new_net eco1_access_live]
 set hit  [new_net eco1_control_access]
 set read [new_net eco1_read_data_next]
-lappend gates [new_cell AND5x1_ASAP7_75t_R eco1_address_high [list \
+lappend gates [new_cell AND5x1_ASAP7_75t_R eco1_address_high_gate [list \
   A [lindex $address_n 15] B [lindex $address_n 14] C [lindex $address_n 13] D [lindex $address_n 12] E [lindex $address_n 11] Y $high]]
-lappend gates [new_cell AND5x1_ASAP7_75t_R eco1_address_mid [list \
+lappend gates [new_cell AND5x1_ASAP7_75t_R eco1_address_mid_gate [list \
   A [lindex $address_n 10] B [lindex $address_n 9] C [lindex $address_n 8] D [lindex $address_n 7] E [lindex $address_n 6] Y $mid]]
-lappend gates [new_cell AND5x1_ASAP7_75t_R eco1_address_low [list \
+lappend gates [new_cell AND5x1_ASAP7_75t_R eco1_address_low_gate [list \
   A [lindex $address_n 5] B [lindex $address_n 4] C [lindex $address_n 3] D [lindex $address_n 2] E [lindex $address_n 1] Y $low]]
-lappend gates [new_cell NOR3x1_ASAP7_75t_R eco1_access_live [list \
+lappend gates [new_cell NOR3x1_ASAP7_75t_R eco1_access_live_gate [list \
   A [pin_net $request_seen QN] B $reset_net C [lindex $address_n 0] Y $live]]
-lappend gates [new_cell AND5x1_ASAP7_75t_R eco1_control_access [list \
+lappend gates [new_cell AND5x1_ASAP7_75t_R eco1_control_access_gate [list \
   A $high B $mid C $low D $live E [pin_net $acknowledge QN] Y $hit]]
 set previous [pin_net $read_data D]
-lappend gates [new_cell AO21x1_ASAP7_75t_R eco1_read_data [list A1 $hit A2 $enable B $previous Y $read]]
+lappend gates [new_cell AO21x1_ASAP7_75t_R eco1_read_data_gate [list A1 $hit A2 $enable B $previous Y $read]]
 move_pin $read_data D $read
 foreach net [concat $address_n [list [pin_net $request_seen QN] $reset_net [pin_net $acknowledge QN]]] {
   lappend touched [$net getName]

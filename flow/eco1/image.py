@@ -8,14 +8,12 @@ import re
 import pya
 
 LAYERS = [
-    ("M1", 19, 0xcccccc, 0xaaaaaa),
-    ("M2", 20, 0x9fc5e8, 0x6fa8dc),
-    ("M3", 30, 0xffe599, 0xf1c232),
-    ("M4", 40, 0xb4a7d6, 0x8e7cc3),
-    ("M5", 50, 0xd9534f, 0xd9534f),
+    ("M1", 19, 0xe8e8e8, 0xd0d0d0),
+    ("M2", 20, 0xcfe2f3, 0xa4c2f4),
+    ("M3", 30, 0xfff2cc, 0xffe599),
 ]
 MARK = (1000, 0)
-MARGIN = 12.0
+MARGIN = 4.0
 
 view = pya.LayoutView()
 index = view.load_layout(os.environ["GDS"], False)
@@ -46,17 +44,20 @@ for line in open(os.environ["EDIT_REPORT"]):
         boxes.append(pya.DBox(*map(float, match.groups())))
 if not boxes:
     raise SystemExit("image: no added cell in the edit report")
+# Each cell is framed 0.5 um wide, so that it shows at this scale.
 mark = layout.layer(*MARK)
 for box in boxes:
-    top.shapes(mark).insert(box)
+    top.shapes(mark).insert(box.enlarged(0.5, 0.5))
 layer = pya.LayerPropertiesNode()
 layer.source = f"{MARK[0]}/{MARK[1]}@1"
 layer.name = "ECO cells"
-layer.fill_color = 0x00b050
-layer.frame_color = 0x006400
-layer.width = 3
+layer.fill_color = 0xd00000
+layer.frame_color = 0xd00000
+layer.width = 4
 layer.dither_pattern = 1
-view.insert_layer(view.end_layers(), layer)
+
+# The first layer of the list is drawn on top.
+view.insert_layer(view.begin_layers(), layer)
 
 region = boxes[0]
 for box in boxes[1:]:
