@@ -123,6 +123,6 @@ eco1-views: $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds
 eco1-checks: $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/final.gds
 	$(MAKE) --no-print-directory CHECK_TOP_DIR=$(ECO1_BUILD) CHECKS_BUILD=$(ECO1_CHECKS) checks
 
-eco1-gate: $(ECO1_BUILD)/final.v
+eco1-gate: $(ECO1_BUILD)/final.v eco1-sources
 	$(MAKE) --no-print-directory -C tests/gate --jobs=3 eco1 fault-eco1-dec-en \
 	  ECO1_NETLIST=$(abspath $(ECO1_BUILD))/final.v ECO1_SOURCES=$(abspath $(ECO1_SRC))

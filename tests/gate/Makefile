@@ -18,6 +18,10 @@ VVP       ?= vvp -n
 
 LANE_NETLIST ?= $(ROOT)/build/svr_lane/final.v
 TOP_NETLIST  ?= $(ROOT)/build/moosomin_svr/final.v
+TOP_DESIGN   ?= $(ROOT)/design.json
+GATE_TB_DIR  ?= $(HERE)
+CHAIN_FLOPS  ?=
+RESET_FLOPS  ?=
 LANE_WORK    ?= $(BUILD)/lane
 TOP_WORK     ?= $(BUILD)/top
 RAM_MODELS   := $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram_256x64.sv
@@ -28,7 +32,7 @@ TOP_TIMEOUT  ?= 10800
 
 .PHONY: all reset-sim-lane reset-sim-top reset-alone-lane reset-alone-top reset-alone-core reset-alone-reg \
         scan-sim-lane scan-sim-top fault-reset-lane fault-scan-lane fault-reset-top fault-scan-top \
-        fault-alone-lane fault-alone-core fault-alone-reg odb-netlist clean
+        fault-alone-lane fault-alone-core fault-alone-reg eco1 fault-eco1-dec-en odb-netlist clean
 
 all: reset-sim-lane reset-alone-lane scan-sim-lane reset-sim-top reset-alone-top scan-sim-top
 
@@ -40,7 +44,7 @@ $(BUILD)/cells.v: $(HERE)/cells.sh
 	mkdir -p $(BUILD)
 	$(HERE)/cells.sh $(PLATFORM) $@
 
-rtl_files = $(shell $(PYTHON) -c "import json; print(' '.join('$(ROOT)/' + f for f in json.load(open('$(1)'))['files']))")
+rtl_files = $(shell $(PYTHON) -c "import json, os; print(' '.join(os.path.join('$(ROOT)', f) for f in json.load(open('$(1)'))['files']))")
 
 $(BUILD)/svr_lane.json: $(ROOT)/designs/svr_lane.json $(call rtl_files,$(ROOT)/designs/svr_lane.json) \
                         $(HERE)/rtl_gates.tcl $(HERE)/blackboxes.v
@@ -48,11 +52,11 @@ $(BUILD)/svr_lane.json: $(ROOT)/designs/svr_lane.json $(call rtl_files,$(ROOT)/d
 	GATE_BLACKBOXES=$(HERE)/blackboxes.v GATE_TOP=svr_lane GATE_JSON=$@ \
 	GATE_RTL="$(call rtl_files,$(ROOT)/designs/svr_lane.json)" $(YOSYS) -q -l $@.log -c $(HERE)/rtl_gates.tcl
 
-$(BUILD)/moosomin_svr.json: $(ROOT)/design.json $(call rtl_files,$(ROOT)/design.json) \
+$(BUILD)/moosomin_svr.json: $(TOP_DESIGN) $(call rtl_files,$(TOP_DESIGN)) \
                             $(HERE)/rtl_gates.tcl $(HERE)/blackboxes.v
 	mkdir -p $(BUILD)
 	GATE_BLACKBOXES=$(HERE)/blackboxes.v GATE_TOP=moosomin_svr GATE_JSON=$@ \
-	GATE_RTL="$(call rtl_files,$(ROOT)/design.json)" $(YOSYS) -q -l $@.log -c $(HERE)/rtl_gates.tcl
+	GATE_RTL="$(call rtl_files,$(TOP_DESIGN))" $(YOSYS) -q -l $@.log -c $(HERE)/rtl_gates.tcl
 
 # Inputs must exist; a missing one fails the run
 define need_files
@@ -64,7 +68,7 @@ endef
 # Compile one testbench: work folder, testbench, netlists
 define compile
 	mkdir -p $(1)
-	$(IVERILOG) -I $(1) -I $(HERE) -o $(1)/$(basename $(notdir $(2))).vvp $(HERE)/$(2) $(3) $(BUILD)/cells.v \
+	$(IVERILOG) -I $(1) -I $(GATE_TB_DIR) -o $(1)/$(basename $(notdir $(2))).vvp $(GATE_TB_DIR)/$(2) $(3) $(BUILD)/cells.v \
 	    > $(1)/compile.log 2>&1 || { grep -v "sorry: ifnone" $(1)/compile.log | head -20; \
 	    echo "FAIL  $(2) does not compile, see $(1)/compile.log"; exit 1; }
 endef
@@ -100,7 +104,7 @@ reset-sim-top: $(BUILD)/cells.v $(BUILD)/moosomin_svr.json
 	$(call need_files,$(TOP_NETLIST) $(LANE_NETLIST))
 	mkdir -p $(TOP_WORK)
 	$(PYTHON) $(HERE)/netlist.py resets --rtl $(BUILD)/moosomin_svr.json --output $(TOP_WORK)/resets.vh \
-	    $(TOP_NETLIST) $(LANE_NETLIST)
+	    $(addprefix --flop ,$(RESET_FLOPS)) $(TOP_NETLIST) $(LANE_NETLIST)
 	$(call simulate,$(TOP_WORK),reset_top_tb.sv,$(TOP_NETLIST) $(LANE_NETLIST) $(RAM_MODELS),$(TOP_TIMEOUT))
 
 # ============================================================================
@@ -122,7 +126,7 @@ reset-alone-core reset-alone-reg: reset-alone-%: $(BUILD)/cells.v $(BUILD)/mooso
 	$(call need_files,$(TOP_NETLIST) $(LANE_NETLIST))
 	mkdir -p $(TOP_WORK)/$*
 	$(PYTHON) $(HERE)/netlist.py resets --rtl $(BUILD)/moosomin_svr.json --output $(TOP_WORK)/$*/resets.vh \
-	    $(TOP_NETLIST) $(LANE_NETLIST)
+	    $(addprefix --flop ,$(RESET_FLOPS)) $(TOP_NETLIST) $(LANE_NETLIST)
 	$(call compile,$(TOP_WORK)/$*,reset_alone_top_tb.sv,$(TOP_NETLIST) $(LANE_NETLIST) $(RAM_MODELS))
 	$(call run,$(TOP_WORK)/$*,reset_alone_top_tb.sv,$(TOP_TIMEOUT),reset_alone_$*,+reset=$* $(ALONE_ARGS))
 
@@ -139,7 +143,8 @@ scan-sim-lane: $(BUILD)/cells.v
 scan-sim-top: $(BUILD)/cells.v
 	$(call need_files,$(TOP_NETLIST) $(LANE_NETLIST))
 	mkdir -p $(TOP_WORK)
-	$(PYTHON) $(HERE)/netlist.py chains --output $(TOP_WORK)/chains.vh $(TOP_NETLIST) $(LANE_NETLIST)
+	$(PYTHON) $(HERE)/netlist.py chains --output $(TOP_WORK)/chains.vh $(addprefix --flop ,$(CHAIN_FLOPS)) \
+	    $(TOP_NETLIST) $(LANE_NETLIST)
 	$(call simulate,$(TOP_WORK),scan_top_tb.sv,$(TOP_NETLIST) $(LANE_NETLIST) $(RAM_MODELS),$(TOP_TIMEOUT))
 
 # ============================================================================
@@ -225,6 +230,46 @@ fault-alone-reg: $(BUILD)/cells.v
 	$(call expect_failure,reset-alone-reg,TOP_NETLIST=$(FAULT)/moosomin_svr.v TOP_WORK=$(FAULT),$(FAULT),$\
 	    read of BRIDGE_STATUS in the first cycle after the register reset)
 	@echo "PASS  the register reset alone fails on a block whose read-data gate never opens"
+
+# ============================================================================
+# Decision-enable ECO of the block
+# ============================================================================
+
+# The ECO block runs the block's checks on its own netlist, with its patched
+# RTL for the gate table and the reset testbenches of eco/dec_en_gate.patch.
+# The tile is unchanged, so its runs are not repeated.
+ECO1_SOURCES ?= $(ROOT)/build/eco1/src
+ECO1_NETLIST ?= $(ROOT)/build/eco1/final.v
+ECO1_BUILD   ?= $(BUILD)/eco1
+ECO1_PATCH   := $(ROOT)/eco/dec_en_gate.patch
+ECO1_TB_DIR  := $(ECO1_BUILD)/src/tests/gate
+ECO1_TB      := reset_top_tb.sv reset_alone_top_tb.sv scan_top_tb.sv shift.vh
+ECO1_FLOP    := decision_enable
+ECO1_RUN     := BUILD=$(ECO1_BUILD) TOP_DESIGN=$(ECO1_SOURCES)/design.json GATE_TB_DIR=$(ECO1_TB_DIR) \
+                CHAIN_FLOPS=$(ECO1_FLOP) RESET_FLOPS=DEC_EN_QN=$(ECO1_FLOP)
+
+$(ECO1_TB_DIR)/patched: $(addprefix $(HERE)/,$(ECO1_TB)) $(ECO1_PATCH)
+	rm -rf $(ECO1_BUILD)/src
+	mkdir -p $(ECO1_TB_DIR)
+	cp $(addprefix $(HERE)/,$(ECO1_TB)) $(ECO1_TB_DIR)/
+	patch -p1 -s -f --no-backup-if-mismatch -d $(ECO1_BUILD)/src < $(ECO1_PATCH)
+	touch $@
+
+eco1: $(ECO1_TB_DIR)/patched
+	$(call need_files,$(ECO1_NETLIST) $(LANE_NETLIST) $(ECO1_SOURCES)/design.json)
+	$(MAKE) --no-print-directory reset-sim-top reset-alone-top scan-sim-top $(ECO1_RUN) TOP_NETLIST=$(ECO1_NETLIST)
+
+# The core reset alone must fail on a block whose DEC_EN flop loads 1 in
+# every enabled edge, reset included.
+fault-eco1-dec-en: FAULT = $(ECO1_BUILD)/fault-dec-en
+fault-eco1-dec-en: $(ECO1_TB_DIR)/patched
+	$(call need_files,$(ECO1_NETLIST) $(LANE_NETLIST) $(ECO1_SOURCES)/design.json)
+	mkdir -p $(FAULT)
+	$(PYTHON) $(HERE)/netlist.py tie --cell '^SDFH' --instance '$(ECO1_FLOP)' --pin D --value 1 \
+	    $(ECO1_NETLIST) $(FAULT)/moosomin_svr.v
+	$(call expect_failure,reset-alone-core,$(ECO1_RUN) TOP_NETLIST=$(FAULT)/moosomin_svr.v TOP_WORK=$(FAULT),$\
+	    $(FAULT),read of CONTROL after the core reset)
+	@echo "PASS  the core reset alone fails on an ECO block whose DEC_EN flop ignores the reset"
 
 # ============================================================================
 # Netlist of a placed top

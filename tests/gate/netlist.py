@@ -141,12 +141,13 @@ def trace_chain(module, library, chain, summaries):
     net = f"scan_out[{chain}]"
     flops = 0
     inversions = 0
+    names = []
     seen = set()
     while True:
         if net == f"scan_in[{chain}]":
-            return {"flops": flops, "inversions": inversions, "error": None}
+            return {"flops": flops, "inversions": inversions, "names": names, "error": None}
         if net in seen or net not in module.drivers:
-            return {"flops": flops, "inversions": inversions, "error": f"no driver for net {net}"}
+            return {"flops": flops, "inversions": inversions, "names": names, "error": f"no driver for net {net}"}
         seen.add(net)
         instance, pin = module.drivers[net]
         cell = module.instances[instance][0]
@@ -158,19 +159,21 @@ def trace_chain(module, library, chain, summaries):
         elif SCAN_FLOP.match(cell) and pin == "QN":
             flops += 1
             inversions += 1
+            names.append((instance, flops))
             net = input_net(module, instance, "SI")
         elif cell in summaries and pin.startswith("scan_out["):
             index = int(pin[9:-1])
             inner = summaries[cell][index]
             if inner["error"]:
-                return {"flops": flops, "inversions": inversions, "error": f"{instance}: {inner['error']}"}
+                return {"flops": flops, "inversions": inversions, "names": names,
+                        "error": f"{instance}: {inner['error']}"}
             flops += inner["flops"]
             inversions += inner["inversions"]
             connection = module.instances[instance][1]["scan_in"]
             width = library[cell].ports["scan_in"][1] + 1
             net = bits(connection)[width - 1 - index]
         else:
-            return {"flops": flops, "inversions": inversions,
+            return {"flops": flops, "inversions": inversions, "names": names,
                     "error": f"net {net} is driven by {cell} {instance}.{pin}"}
 
 
@@ -281,6 +284,17 @@ def write_chains(arguments):
             print(f"FAIL  trace chain {index}: {chain['error'] or 'no flops'} after {chain['flops']} flops")
         else:
             print(f"PASS  trace chain {index}: {chain['flops']} flops, {chain['inversions']} inversions")
+
+    # Named flops of the top, each on exactly one chain
+    for pattern in arguments.flop:
+        found = [(index, chain["flops"] - from_out + 1, name)
+                 for index, chain in enumerate(result) for name, from_out in chain["names"] if re.search(pattern, name)]
+        if len(found) != 1:
+            failed = 1
+            print(f"FAIL  {len(found)} flops on the chains match {pattern}")
+            continue
+        index, position, name = found[0]
+        print(f"PASS  {name} is flop {position} of chain {index}, counted from scan_in")
     return failed
 
 
@@ -307,7 +321,11 @@ def write_resets(arguments):
                 failed = 1
                 print(f"FAIL  gate {gate}: {counts['reset']} reset bits in the RTL, no flop behind it in the netlist")
                 continue
-            print(f"INFO  gate {gate}: {counts['reset']} reset bits in the RTL, {len(members)} flops in the netlist")
+            if len(members) != counts["reset"]:
+                failed = 1
+                print(f"FAIL  gate {gate}: {counts['reset']} reset bits in the RTL, {len(members)} flops in the netlist")
+            else:
+                print(f"INFO  gate {gate}: {counts['reset']} reset bits in the RTL, {len(members)} flops in the netlist")
             for parts in members:
                 reference = "dut." + ".".join(escaped(part) for part in parts) + ".QN"
                 label = ".".join(parts)
@@ -317,6 +335,19 @@ def write_resets(arguments):
     for gate in missing:
         failed = 1
         print(f"FAIL  gate {gate}: in the netlist but not in the RTL")
+
+    # Named flops of the top, as macros for the testbench
+    with open(arguments.output, "a") as handle:
+        for request in arguments.flop:
+            macro, pattern = request.split("=", 1)
+            found = [name for name, (cell, pins) in module.instances.items()
+                     if FLOP.match(cell) and "QN" in pins and re.search(pattern, name)]
+            if len(found) != 1:
+                failed = 1
+                print(f"FAIL  {len(found)} flops match {pattern} for {macro}")
+                continue
+            handle.write(f"`define {macro} dut.{escaped(found[0])}.QN\n")
+            print(f"INFO  {macro} is the output of {found[0]}")
     return failed
 
 
@@ -348,10 +379,14 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     chain_command = commands.add_parser("chains", help="trace the scan chains")
     chain_command.add_argument("--output", required=True)
+    chain_command.add_argument("--flop", action="append", default=[],
+                               help="top-level flop name pattern that must sit on exactly one chain")
     chain_command.add_argument("netlists", nargs="+", help="top netlist first, then the tile's")
     reset_command = commands.add_parser("resets", help="list the reset flops behind clock gates")
     reset_command.add_argument("--rtl", required=True, help="flattened RTL as Yosys JSON")
     reset_command.add_argument("--output", required=True)
+    reset_command.add_argument("--flop", action="append", default=[],
+                               help="MACRO=PATTERN, a top-level flop whose QN the testbench reads as `MACRO")
     reset_command.add_argument("netlists", nargs="+", help="top netlist first, then the tile's")
     tie_command = commands.add_parser("tie", help="tie one pin of one cell, for the fault runs")
     tie_command.add_argument("--cell", required=True, help="cell name pattern")
