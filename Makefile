@@ -390,11 +390,12 @@ clean-lane:
 # Sign-off of every level from a clean checkout
 # ============================================================================
 
-# Every level is built to GDS and judged, then the project's own checks run on
-# the final layouts. The steps run side by side where one does not need
-# another: the block's synthesis beside the tile's stages, the tile's sign-off
-# beside the block's back end, and the block's sign-off beside the checks and
-# the gate-level simulations. A failed step stops only the steps that need it,
+# Every level is built to GDS and judged, release 1.1's ECO block included,
+# then the project's own checks run on the final layouts. The steps run side
+# by side where one does not need another: the block's synthesis beside the
+# tile's stages, the tile's sign-off beside the block's back end, and each
+# block's sign-off beside the checks and the gate-level simulations. A failed
+# step stops only the steps that need it,
 # every other one still runs, so that every class of miss is seen, and the
 # target fails if any step did. Each step's output goes to its own log in
 # $(SIGNOFF_STEP_LOGS), with its start and end times.
