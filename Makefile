@@ -417,9 +417,9 @@ SIGNOFF_STEPS := so-lane so-top-synth so-lane-signoff so-top-finish so-views so-
 signoff:
 	mkdir -p $(SIGNOFF_STEP_LOGS)
 	$(MAKE) --jobs=8 --keep-going --no-print-directory $(SIGNOFF_STEPS) \
-	  && ! grep -q '^FAIL' $(SIGNOFF_STEP_LOGS)/*.log \
+	  && ! grep -q '^FAIL  so-' $(SIGNOFF_STEP_LOGS)/*.log \
 	  && echo "make signoff: every step passed" \
-	  || { echo "make signoff: failed steps:"; grep -l '^FAIL' $(SIGNOFF_STEP_LOGS)/*.log; exit 1; }
+	  || { echo "make signoff: failed steps:"; grep -l '^FAIL  so-' $(SIGNOFF_STEP_LOGS)/*.log; exit 1; }
 
 # step(name, make arguments[, soft]): one step of make signoff into its own log;
 # a soft step's failure stops none of the steps that follow it
@@ -459,7 +459,9 @@ so-units:
 # the gate-level runs wait for them, and the ECO block's sign-off follows
 # the block's. The ECO's step ends without an
 # error either way, so that release 1.0's sign-off still runs after a failed
-# ECO; its FAIL line fails make signoff at the end.
+# ECO; its verdict line fails make signoff at the end. Only the steps'
+# verdict lines count there, since a planted fault's run prints FAIL lines
+# of its own when it is caught.
 so-eco1: so-top-finish
 	$(call step,$@,THREADS=$(SIGNOFF_TOP_THREADS) TOP_CPUS=$(SIGNOFF_TOP_CPUS) eco1-synth eco1-finish,soft)
 so-eco1-views: so-eco1 so-views
