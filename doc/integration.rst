@@ -29,8 +29,11 @@ it. The tile is signed off: SIGNOFF PASS on B6 with ``--record`` and with
 ``--record`` and with ``--release`` on the databases of that run, in a
 second sign-off run after the configuration change (the first failed only
 on that fault's setup).
-Figures that rest on the SRAMs' typical-only models are marked as
-estimates, and figures that were not measured are named as such.
+Run T11, release 1.0's block in release 1.1's ``make signoff``, repeated
+T10's netlist and every figure of T10's sign-off, and section 11 gives what
+release 1.1 changes. Figures that rest on the SRAMs' typical-only models
+are marked as estimates, and figures that were not measured are named as
+such.
 
 2 Floorplan
 ===========
@@ -513,9 +516,9 @@ controller        sum_out 121.3 ps after their launch, because the       the chi
                   (T10).
 block skew        91.5 ps at SS over 17,098 registers, against the       The chip balances the four blocks at
                   100 ps limit (T10).                                    their clock pins (section 4.2).
-ECO markers       The hold ECO listed 9 new markers of the router's      The sign-off DRC passed, on its
-                  DRC in classes that the routed block carries before    sample of windows (below).
-                  the ECO; the sign-off DRC judges them.
+ECO markers       The hold ECO listed 9 new markers of the router's      None: each of the 9 lies on a tile line
+                  DRC in classes that the routed block carries before    of the router's check, and the metal
+                  the ECO; the sign-off DRC judges them.                 there meets the kit's rules.
 ================  =====================================================  =========================================
 
 Some checks ran with limits that the chip should know. The sign-off DRC
@@ -525,3 +528,54 @@ LVS deck, so the layout comparison traced metal and vias to the cells'
 pins and extracted no device. The SRAMs were taken as their LEF pins, and
 the tiles as their pins, with their inside checked by their own run. The
 kit has no antenna rules, so no antenna check ran.
+
+11 Release 1.1
+==============
+
+Release 1.1 adds the decision enable DEC_EN (CONTROL bit 3) as an
+engineering change on release 1.0's routed block. The chip sees the
+differences below, and everything else in this document holds for both
+releases.
+
+- After a core reset dec_valid and dec_mark stay low until software sets
+  DEC_EN. The FEC below the block then takes no word before the tracker has
+  converged. dec_data is unchanged, and with DEC_EN set the block behaves
+  exactly as release 1.0 (*moosomin-svr Interface*, the register map and
+  the table of where requests meet).
+- The outline, the pins, their order and the abstract are those of release
+  1.0. The sign-off's rebuilt group held the ECO block's LEF and pin-order
+  files equal to release 1.0's (run E2).
+- The controller has one more register, in scan chain 9 directly after
+  ``track_enable``. That chain is 1,285 flops long, one more than in
+  release 1.0, and the other ten chains are unchanged.
+- The ECO added ten cells and moved none, and routed 57 nets again in
+  windows around them, with every other wire of release 1.0 kept
+  (Design Specification, section 12).
+
+The ECO block's figures, from run E2 of the same ``make signoff`` as
+release 1.0's T11, are compared with release 1.0's in the table below.
+
+=====================================  ==============  ==============  ==========================
+Figure                                 Release 1.0     Release 1.1     Check
+=====================================  ==============  ==============  ==========================
+setup slack at SS, func (ps)           +24.0           +23.6           sign-off
+hold slack at SS and FF, func (ps)     +3.4, +4.6      +3.5, +2.0      sign-off
+flat hold at SS, TT and FF (ps)        +0.9, +3.6,     +1.1, +3.8,     make checks
+                                       +1.5            +1.7
+block insertion and skew at SS (ps)    486.2, 91.5     486.2, 91.0     make checks
+spread at the tile clock pins, SS      7.4             6.8             make checks
+(ps)
+worst clock edge at SS (ps)            64.5            64.7            make checks
+power (mW)                             156.89          156.89          sign-off
+static drop on VDD and VSS (%)         1.56, 1.53      1.56, 1.53      sign-off
+registers                              2,640           2,641           sign-off
+scan chain 9 (flops)                   1,284           1,285           scan shift simulation
+=====================================  ==============  ==============  ==========================
+
+The thinnest margin of release 1.1 is the new scan hop from the DEC_EN
+register through a hold buffer to ``broadcast.valid_delay[0]``, +2.0 ps
+of hold at FF in both modes. It lies inside the controller, so the chip
+needs no margin of its own for it. The hand-off views of release 1.1 are
+built with ``make eco1-views`` into ``build/views-eco1``. Their LEF and
+pin-order files are release 1.0's byte for byte, and their GDS, netlists
+and SPEF carry the ECO's cells and wires.

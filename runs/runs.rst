@@ -30,6 +30,10 @@ B5     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0
 T9     moosomin_svr  ECO (stopped)   +33.1     0          −8.6       0         0 (router)   4,981.2      ``moosomin_svr/make_signoff_t9.rst``
 B6     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0            2,128.7      ``moosomin_svr/make_signoff_t10.rst``
 T10    moosomin_svr  GDS, sign-off   +24.0     0          +4.6       0         0 (router)   4,991.1      ``moosomin_svr/make_signoff_t10.rst``
+E1     ECO on T10    whole-die check +23.6     0          −11.5      n/a       1 (die)      4,992.4      ``moosomin_svr/eco1_trial_e1.rst``
+B7     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0            2,128.7      ``moosomin_svr/make_signoff_t11.rst``
+T11    moosomin_svr  GDS, sign-off   +24.0     0          +4.6       0         0 (router)   4,991.1      ``moosomin_svr/make_signoff_t11.rst``
+E2     ECO on T11    GDS, sign-off   +23.6     0          +2.0       none      0 (router)   4,992.4      ``moosomin_svr/eco1_e2.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -54,7 +58,15 @@ pass-0 extraction of the routed block, and its area the controller's cell
 area at global route; it stopped in the ECO, and its hold at SS was
 −25.6 ps. B6 and T10 are the next clean ``make signoff`` run, with the ECO
 check judging new router markers by class; their timing is from sign-off,
-and T10's area is the controller's cell area of sign-off. The areas are standard-cell
+and T10's area is the controller's cell area of sign-off. E1 and E2 are release 1.1's ECO on
+the routed block: E1 a trial of its scripts by hand on T10, which the
+whole-die router check stopped on one short, and E2 the ECO stage of the
+``make signoff`` run that also built B7 and T11, whose netlists are byte for
+byte B6's and T10's. E1's timing is that of its scripts before the fix of
+its scan hop, and its DRC count is the new marker between two nets; E2's
+timing is the stage's own report after extraction, its overflow that of
+the incremental global route, which reported none, and its DRC count the
+window router's. The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
 on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.

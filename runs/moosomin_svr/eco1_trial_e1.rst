@@ -55,8 +55,10 @@ of both nets, read with OpenDB, confirm it.
 
 - The edit now also routes again, as a whole, every net with a wire or via
   on M1 or M2 over a new cell, since such a wire stood over fill and now
-  blocks the cell's pins. On T10 these are 18 nets, one of them
-  ``clknet_leaf_77_net1_regs``, so 54 nets are routed.
+  blocks the cell's pins. On T10, with E1's placement, these are 18
+  nets, one of them ``clknet_leaf_77_net1_regs``. With the register's
+  place in the chain changed as in section 4, they are 21, and 57 nets are
+  routed in all (E2).
 - The stage's make recipe runs the whole-die check after each round of the
   window route. The nets of a new marker between two objects go back to the
   router as a whole in the next round, and after the third round such a
@@ -65,3 +67,21 @@ of both nets, read with OpenDB, confirm it.
 The markers of the start database are the router's check itself, not the
 layout: every one of the 351 lies within 36 nm of a line of its 3.99 um
 tiles, as on T10's hold ECO region (``eco1_markers_t10.rst``).
+
+4 Timing of the trial
+=====================
+
+The trial's database was also extracted and timed at SS and FF as the
+stage does, short included. Setup was met (+23.6 ps at SS), but hold at FF
+was −11.5 ps, and −6.4 ps at SS, on one path: the new register, placed
+after release 1.0's hold buffer between track_enable and
+``broadcast.valid_delay[0]``, drove that register's SI directly, and the
+latter sits on a clock branch 37 ps later. The edit now puts the new
+register before the hold buffer, on CONTROL's gated clock like
+track_enable, and moves the buffer's input to the new register's QN, so the
+buffer still covers the late branch.
+
+Two later trials of the fixed scripts (the 57 nets) were stopped in their
+window route by a memory guard, because the release run of the same session
+needed the memory, and no figure came from them. E2 is the first run of
+the fixed stage (``eco1_e2.rst``).

@@ -10,7 +10,8 @@ the controller, which steers the rotation with a constant-modulus law.
 
 ![Routed block, run T10](runs/moosomin_svr/final_t10.png)
 
-The routed tile of run B6 is pictured in `runs/svr_lane/b6_final.png`.
+The routed tile of run B6 is pictured in `runs/svr_lane/b6_final.png`, and
+release 1.1's ECO cells in the controller in `runs/moosomin_svr/eco1_e2.png`.
 
 The design is described in `doc/specification.rst` (function, formats, pipelines,
 clocks, resets, floorplan and sizes), `doc/interface.rst` (ports, register map and
@@ -21,91 +22,113 @@ scan, power and the hand-off views.
 
 ## Status
 
-Release 1.0 is commit eb53cf9: RTL (frozen at 68a3a88), constraints,
-flow and sign-off configuration as built and signed off. Commits after it
-add run records and documents only. Its figures come from runs B6 (tile)
-and T10 (block) of one `make signoff` in a fresh clone of 9b51756 with an
-empty build folder (`runs/moosomin_svr/make_signoff_t10.rst`), and from the
-block's sign-off runs again on the same databases at eb53cf9.
+Release 1.1 is commit 119b979. It adds the decision enable DEC_EN (CONTROL
+bit 3) as an ECO on release 1.0's routed block: a script on the final
+database adds ten cells in the fill, routes 57 nets again in windows with
+every other wire kept, and checks the router's DRC of the whole die against
+the start (Design Specification, section 12). Release 1.0 (commit eb53cf9,
+RTL frozen at 68a3a88) stays buildable as it was: its RTL, bench, model and
+scripts are unchanged, and the ECO's RTL, model and bench changes are the
+patches in `eco/`.
 
-- Tile, B6: `signoff run signoff/svr_lane.toml --record` (step
+The figures come from one `make signoff` in a fresh clone with an empty
+build folder: runs B7 (tile), T11 (release 1.0's block) and E2 (the ECO
+block), `runs/moosomin_svr/make_signoff_t11.rst`. The clone was made at
+5922e77, which differs from release 1.0 only in the locked limits of the
+ECO block, and its first invocation built every stage of both levels. Once
+the block's back end was done that invocation was stopped, the clone was
+brought to a89011b, and `make signoff` ran again: every stage of the tile
+and of release 1.0's block was up to date by its content stamps, and every
+step ran from there, the ECO included. B7's and T11's netlists are byte for
+byte those of B6 and T10.
+
+- Tile, B7: `signoff run signoff/svr_lane.toml --record` (step
   so-lane-signoff) gave `SIGNOFF PASS svr_lane: 28 passed`, and `--release`
-  on the same database gave `SIGNOFF PASS svr_lane: 29 passed`
-  (`runs/svr_lane/b6_signoff.txt`).
-- Block, T10: in `make signoff` the block's `--record` run gave `SIGNOFF
-  FAIL moosomin_svr (not signed off): 30 passed; failed: faults`. Every
-  check of the design passed; one of the nine planted faults,
-  swapped_south_pins, could not open the placed block, because the sign-off
-  command's copies of the project leave out built files over 1 MB once the
-  project is over 3 GB and the fault did not name that file among its
-  needs. eb53cf9 adds it, and the block's sign-off ran again on the same
-  databases: `signoff run signoff/moosomin_svr.toml --record` gave `SIGNOFF
-  PASS moosomin_svr: 31 passed`, and `signoff run signoff/moosomin_svr.toml
-  --release` gave `SIGNOFF PASS moosomin_svr: 32 passed` (`runs/moosomin_svr/t10_signoff.txt`). So
-  the block is signed off from the databases of that clean run, but not by
-  a single `make signoff` from end to end: its sign-off step passed only
-  on the second run, after the configuration change.
-- Every other step of that `make signoff` passed: the hold ECO (135 hold
-  buffers in one pass, hold +4.6 ps at FF and +3.4 ps at SS after it), the
-  views of both levels with their read-backs, `make checks` on the final
-  block (flat timing at SS, TT and FF in both modes, clocks, tile Liberty
-  against flat timing, SLVT share, utilization, wells), the gate-level
-  reset and scan simulations of both final netlists, the mutant
-  equivalence proofs and the unit benches.
+  on the same database `SIGNOFF PASS svr_lane: 29 passed`.
+- Release 1.0's block, T11: `SIGNOFF PASS moosomin_svr: 31 passed` with
+  `--record` (step so-top-signoff), every figure equal to T10's. Release
+  1.0 is now signed off within one `make signoff`.
+- ECO block, E2: `signoff run signoff/moosomin_svr_eco1.toml --record`
+  (step so-eco1-signoff) gave `SIGNOFF PASS moosomin_svr_eco1: 32 passed;
+  not applicable: antenna, record`, with the frozen table (ports, pins,
+  pin order, outline and placement of release 1.0 unchanged), the ECO's
+  goals (10 cells added, none removed, resized or moved, 57 nets
+  rerouted), equivalence of the final netlist with the patched RTL's
+  synthesis, and the bench, coverage and mutants on the patched RTL.
+- The project's checks passed on both blocks: the ECO stage's whole-die
+  router check (no new marker between two objects), the views of both
+  blocks with their read-backs, `make checks` (flat timing at SS, TT and
+  FF in both modes, clocks, tile Liberty, SLVT share, utilization, wells)
+  and the gate-level reset and scan runs of both final netlists, the new
+  register included. Every one of the run's 15 steps passed, but the
+  target itself exited 1: its final tally counted a FAIL line that the
+  ECO's planted gate-level fault prints when it is caught. 119b979 counts
+  only the steps' verdict lines, and the run's logs give no such line.
+@@RELEASES@@
 
-The table gives each target against the measured figure of B6 and T10
-unless another run is named.
+The table gives each target against the measured figure of the ECO block
+(E2) and the tile (B7) of that run, unless another run is named. The
+tile's figures equal B6's, and release 1.0's block (T11) gave T10's.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| throughput | 1.0 symbol per lane per cycle | 1.0 (`bench_lane_symbols_per_cycle`) | B6 and T10 sign-off |
+| throughput | 1.0 symbol per lane per cycle | 1.0 (`bench_lane_symbols_per_cycle`) | B7 and E2 sign-off |
 | tracking loop | at most 32 cycles | 28 at LANES = 16, 24 at 12 | `tests/bench/loop_latency.sh` in `make signoff` (so-units) |
 | tile setup at SS after placement | WNS at least −50 ps | 0.0 ps, ideal clocks | B4, 09b37fe |
 | block setup at SS after placement | WNS at least −50 ps | +22.0 ps, ideal clocks | T3, 68a3a88 |
-| tile sign-off, SS and FF, both modes | SIGNOFF PASS | PASS with `--record` and with `--release`: setup +7.9 ps at SS, hold +7.3 ps at FF, 0 DRC | B6 |
-| tile insertion delay and skew | at most 350 ps and 80 ps | 195.6 ps and 10.7 ps at SS (sign-off) | B6 |
-| tile static IR drop | at most 1.0 % | 0.24 % | B6 |
-| SLVT share | at most 28 % | tile 24.5 %, controller 17.6 % | `make checks`, B6, T10 |
-| tile utilization | at least 58 % (die cost) | 65.1 % with taps, die 31.968 x 113.400 um | B6 |
-| channels between tiles | at most 10 um | 3.98 to 4.03 um | `make checks`, T10 |
+| tile sign-off, SS and FF, both modes | SIGNOFF PASS | PASS with `--record` (28 passed) and with `--release` (29 passed): setup +7.9 ps at SS, hold +7.3 ps at FF, 0 DRC | B7 |
+| tile insertion delay and skew | at most 350 ps and 80 ps | 195.6 ps and 10.7 ps at SS (sign-off) | B7 |
+| tile static IR drop | at most 1.0 % | 0.24 % | B7 |
+| SLVT share | at most 28 % | tile 24.5 %, controller 17.6 % | `make checks`, B7, E2 |
+| tile utilization | at least 58 % (die cost) | 65.1 % with taps, die 31.968 x 113.400 um | B7 |
+| channels between tiles | at most 10 um | 3.98 to 4.03 um | `make checks`, E2 |
 | floorplan and scan targets | tile and block checks | 10 of 10 and 8 of 8 pass | B4, T3; in `make test` |
-| cells at synthesis | 1.5 times the settings of 31,000 (tile) and 28,000 (controller) | tile 15,367, controller 36,493 | B6, T10 sign-off |
-| coverage | 90 % of lines and branches | tile 94.0 % and 92.9 %, block 96.5 % and 94.0 % | B6 and T10 sign-off; `make test` |
-| mutants | 85 % and 70 % | tile 30 of 30 and 20 of 20, block 28 of 30 and 18 of 20; the block's four survivors proved equivalent in functional mode (`formal/`) | B6 and T10 sign-off |
-| four-state reset, scan shift | no unknown control output, every chain flushed | pass on the final tile and block: no unknown control output after the full reset or after each reset alone at its minimum length, all 11 block chains flushed | `tests/gate` in `make signoff`, B6, T10 |
-| tile Liberty against flat timing | within 15 ps at SS, TT and FF | at most 5.6 ps (clock-to-output at SS), 3.0 ps on setup and hold arcs, 1.8 ps from the tile alone, every lookup inside the tables | `make checks`, T10 |
-| block sign-off, both modes, SS and FF | SIGNOFF PASS | PASS with `--record` (31 passed) and with `--release` (32 passed), on the second sign-off run of the databases (see above) | T10, eb53cf9 |
-| block setup and hold at sign-off | met | setup +24.0 ps at SS, hold +3.4 ps at SS and +4.6 ps at FF, both modes (42 of 42 slack items) | T10 sign-off |
-| block static IR drop | at most 2.0 % | 1.56 % on VDD, 1.53 % on VSS (estimate: the SRAMs' power rests on their typical model) | T10 sign-off |
-| block insertion delay and skew | at most 595 ps and 100 ps | 486.2 ps and 91.5 ps at SS from the block pin to every register, flat (357.7 and 55.9 at TT, 284.7 and 36.5 at FF) | `make checks`, T10 |
-| top's share of insertion delay, spread at the tile pins | at most 345 ps, at most 20 ps | 228.6 to 236.3 ps at SS; spread 7.4 ps at SS, 6.4 at TT, 5.7 at FF | `make checks`, T10 |
-| block routing and DRC | no overflow, no marker, DRC clean | no overflow, 0 router markers after detailed route and after the ECO; sign-off DRC passes | T10 |
-| block LVS | pins on their nets | 7 of 7, wells included | T10 sign-off |
-| clock transition | at most 100 ps at every clock-tree pin | 64.5 ps at SS, 59.3 at TT, 57.8 at FF over 21,833 pins | `make checks`, T10 |
-| flat timing across the hierarchy, hold per hop | met at SS, TT and FF | met in both modes at every corner: setup +19.8 ps at SS, hold +0.9 ps at SS, +3.6 at TT, +1.4 at FF; all 426 hop lines pass | `make checks`, T10 |
-| hand-off views | each read back by its consumer | all 75 read-backs pass; pin-order files equal the built ones (sign-off's rebuilt group) | `make views views-check`, T10 and B6 |
-| tile input transition | at most 320 ps at every tile input (the kit's limit, carried by the views) | 196.8 ps at SS, no slew, load or fanout violation | T9 routed, before its ECO (T10 passes the sign-off's electrical group, 13 of 13) |
+| cells at synthesis | 1.5 times the settings of 31,000 (tile) and 28,000 (controller) | tile 15,367, controller 36,563 (release 1.0: 36,493) | B7, E2 sign-off |
+| coverage | 90 % of lines and branches | tile 94.0 % and 92.9 %, ECO block 99.8 % and 98.9 % | B7 and E2 sign-off; `make test` |
+| mutants | 85 % and 70 % | tile 30 of 30 and 20 of 20, ECO block 28 of 30 and 18 of 20; the four survivors are those of release 1.0, which `formal/` proves equivalent in functional mode | B7 and E2 sign-off |
+| four-state reset, scan shift | no unknown control output, every chain flushed | pass on the final tile and the ECO block: no unknown control output after the full reset or after each reset alone at its minimum length, CONTROL reads 0x0000_0007 and the DEC_EN register is known after each, all 11 chains flushed (chain 9 with the DEC_EN register, 1,285 flops) | `tests/gate` in `make signoff`, B7, E2 |
+| tile Liberty against flat timing | within 15 ps at SS, TT and FF | at most 5.6 ps (clock-to-output at SS), 3.0 ps on setup and hold arcs, 1.8 ps from the tile alone, every lookup inside the tables | `make checks`, E2 |
+| ECO block sign-off, both modes, SS and FF | SIGNOFF PASS | PASS with `--record` (32 passed)@@ECOREL@@ | E2 |
+| ECO block setup and hold at sign-off | met | setup +23.6 ps at SS, hold +3.5 ps at SS and +2.0 ps at FF, both modes (42 of 42 slack items); release 1.0: +24.0, +3.4 and +4.6 ps | E2 sign-off |
+| ECO targets | 10 cells added, 0 removed, resized or moved, at most 64 nets rerouted | 10 added, 0 removed, 0 resized, 0 moved, 57 nets rerouted; frozen ports, pins, pin order, outline and placement unchanged | E2 sign-off, frozen and goals |
+| block static IR drop | at most 2.0 % | 1.56 % on VDD, 1.53 % on VSS (estimate: the SRAMs' power rests on their typical model) | E2 sign-off |
+| block insertion delay and skew | at most 595 ps and 100 ps | 486.2 ps and 91.0 ps at SS from the block pin to every register, flat (357.7 and 55.4 at TT, 284.7 and 36.1 at FF) | `make checks`, E2 |
+| top's share of insertion delay, spread at the tile pins | at most 345 ps, at most 20 ps | 229.2 to 236.4 ps at SS; spread 6.8 ps at SS, 5.9 at TT, 5.2 at FF | `make checks`, E2 |
+| block routing and DRC | no overflow, no marker, DRC clean | ECO route 0 router markers in its windows, no new marker between two objects on the whole die; sign-off routing and DRC pass | E2 |
+| block LVS | pins on their nets | 7 of 7, wells included | E2 sign-off |
+| clock transition | at most 100 ps at every clock-tree pin | 64.7 ps at SS, 59.5 at TT, 57.9 at FF over 21,834 pins | `make checks`, E2 |
+| flat timing across the hierarchy, hold per hop | met at SS, TT and FF | met in both modes at every corner: setup +19.8 ps at SS, hold +1.1 ps at SS, +3.8 at TT, +1.6 at FF; all 426 hop lines pass | `make checks`, E2 |
+| hand-off views | each read back by its consumer | all read-backs pass for the ECO block and for release 1.0's; the ECO block's LEF and pin-order files equal release 1.0's (sign-off's rebuilt group) | `make eco1-views`, `make views`, E2, T11 |
+| tile input transition | at most 320 ps at every tile input (the kit's limit, carried by the views) | 196.8 ps at SS, no slew, load or fanout violation | T9 routed, before its ECO (E2 passes the sign-off's electrical group, 13 of 13) |
 
-RTL freeze: the RTL is frozen at commit 68a3a88. After it, an RTL change needs
-a reason from a report, a review or a failing test. The tile's die-area goal
-of 3,990 um², from 2,128.7 um² of cells at 58 % utilization, stands in the
-locked tile limits, and the tile's die of 3,625.2 um² meets it.
+RTL freeze: release 1.0's RTL is frozen at commit 68a3a88, and release
+1.1 changes it only through the patches of `eco/`. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test. The tile's
+die-area goal of 3,990 um², from 2,128.7 um² of cells at 58 % utilization,
+stands in the locked tile limits, and the tile's die of 3,625.2 um² meets
+it.
 
 Open items (nothing is left in `signoff/pending`):
 
-- The block's sign-off passed on its second run, after the fault
-  configuration change of eb53cf9; a single `make signoff` from a clean
-  checkout at eb53cf9 or later has not been run to its end.
-- The ECO stage's check lists new markers of the router's DRC that fall in
-  classes which the routed block already carries before the ECO (T10: one
-  corner-spacing and one end-of-line keep-out marker on M3 between two
-  nets, seven on one net), and leaves them to the sign-off DRC. That DRC
-  runs its deck on 185 of the die's 923 windows, so whether a window
-  covered those places was not read (`runs/moosomin_svr/eco_guard_t9.rst`).
+- `make signoff` exited 1 on the run of record although all 15 steps
+  passed, because of its tally (see above); it was not run again after the
+  fix of 119b979.
+- The hold ECO of release 1.0 listed nine new markers of the router's DRC,
+  and the ECO of release 1.1 four, each on one net. None is in the layout:
+  each lies on a tile line of the router's check with the metal meeting
+  the kit's rules there (`runs/moosomin_svr/eco1_markers_t10.rst`,
+  `runs/moosomin_svr/eco1_e2.rst`), and the sign-off's routing check,
+  which leaves out such false markers, found none. The sign-off DRC runs
+  its deck on 185 of the die's 923 windows, and whether a window held the
+  ECO's cells was not read.
+- Hold at FF on the ECO's new scan hop is +2.0 ps at sign-off, the block's
+  thinnest margin.
 - At SS the controller captures the inner tiles' sum_out about 121 ps after
-  their launch, since the trees are balanced at FF; 135 hold buffers of the
-  ECO carry these paths, and the flat hold slack there is +0.9 ps at SS.
-- The block's skew at SS is 91.5 ps against its 100 ps limit.
+  their launch, since the trees are balanced at FF; 135 hold buffers of
+  release 1.0's hold ECO carry these paths, and the flat hold slack there
+  is +1.1 ps at SS on E2 (+0.9 ps on T11).
+- The block's skew at SS is 91.0 ps on E2 (91.5 ps on T11) against its
+  100 ps limit.
 
 ## Known weaknesses
 
@@ -137,6 +160,18 @@ Open items (nothing is left in `signoff/pending`):
 - The block's check after global placement leaves out the missing input
   delays of check_setup, since the asynchronous resets are bounded by
   set_max_delay only.
+- In the ECO block's model-compared cases, the 21 output lines from each
+  DEC_EN write at bring-up (and two more windows in `reset_mid`) are not
+  compared with the model, dec_data included; the flags there are checked
+  against DEC_EN by the bench's own rule only.
+- None of the drawn mutants of the ECO block's bench falls in the DEC_EN
+  logic. Four mutants of it made by hand (each flag gate removed, DEC_EN
+  reset to 1, bit 3 left out of the read-back) were each caught by three
+  or more runs, in a scratch copy that is not part of the project.
+- The ECO's whole-die router check reports false markers at its 3.99 um
+  tiles' edges (351 on release 1.0's block, every one within 36 nm of a tile
+  line), so the stage compares marker for marker against the start and a
+  false marker that the ECO's wires move would stop it.
 
 ## Running
 
@@ -146,7 +181,9 @@ The test command, which CI runs:
 
 It runs the model tests (pytest), the unit benches of the tile and the
 controller, the loop-latency bench, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, and the flow. The tile
+lock,design,bench,coverage,mutants` at both levels, `signoff run --only
+lock,design,bench` on the ECO block's configuration after `make
+eco1-sources` has patched its sources, and the flow. The tile
 is taken through global placement, which stops on an unconstrained
 endpoint, a constraint name that matches nothing, an illegal macro or a
 supply pin off its net, and then through placement for the views that the
@@ -180,7 +217,10 @@ n-well to tap check of the block's GDS (`make checks`), the four-state
 reset and scan shift simulations of the final netlists with each reset
 alone (`make -C tests/gate all`), the mutant equivalence proofs (`make -C
 formal all fault`) and the loop-latency bench. It takes several hours and
-runs outside CI: 3 h 31 min for B6 and T10 on this machine's 15 cores.
+runs outside CI: 3 h 31 min for B6 and T10 on this machine's 15 cores. The
+run of release 1.1 took 3 h 1 min for both levels' stages up to the
+block's GDS, and then 1 h 56 min for the ECO and every check and sign-off
+run.
 
 The hand-off views are built from the final databases with `make views`
 and read back with `make views-check` (both part of `make signoff`), into
@@ -190,6 +230,27 @@ and read back with `make views-check` (both part of `make signoff`), into
     signoff run signoff/svr_lane.toml --release --out build/signoff/svr_lane.release
     signoff run signoff/moosomin_svr.toml -D top_build=build/moosomin_svr --release \
       --out build/signoff/moosomin_svr.release
+    signoff run signoff/moosomin_svr_eco1.toml --release --out build/signoff/moosomin_svr_eco1.release
+
+### Release 1.0 and release 1.1
+
+Release 1.0's block is built by `make top-finish` into `build/moosomin_svr`,
+from the RTL of `rtl/` and the scripts of `flow/top/`, which release 1.1
+leaves as they are. Release 1.1 is an ECO on that block's final database:
+
+    make eco1-sources   # release 1.0's sources, patched by eco/ into build/eco1/src
+    make eco1-synth     # the patched RTL synthesized, the equivalence check's reference
+    make eco1-finish    # edit, window route, whole-die router check, final views of the ECO block
+    make eco1-signoff eco1-views eco1-checks eco1-gate
+
+`make eco1-finish` adds the ten cells of the Design Specification, section
+12, in the fill next to their pins, routes the new and changed nets in
+windows with every other wire kept, and compares the router's DRC of the
+whole die with that of the start database; a new marker between two
+objects sends its nets back to the router, and after the third round stops
+the stage. `make signoff` runs these steps after release 1.0's back end,
+with the ECO block's sign-off after release 1.0's, since each loads the
+whole block into the router.
 
 ## Tools
 
