@@ -121,8 +121,9 @@ violation; whether a window held the ECO's cells was not read. Mutants
 were 28 of 30 and 18 of 20 on the patched RTL, with release 1.0's four
 survivors; none of the drawn mutants lies in the DEC_EN logic.
 
-The release run on the same database is recorded in
-``make_signoff_t11.rst``. The project's checks on the ECO block all passed:
+The release run on the same database gave ``SIGNOFF PASS
+moosomin_svr_eco1: 33 passed; not applicable: antenna``
+(``t11_release.txt``). The project's checks on the ECO block all passed:
 ``make eco1-views`` (every read-back, and the LEF and pin-order files equal
 to release 1.0's byte for byte), ``make eco1-checks`` (``e2_checks.txt``)
 and ``make eco1-gate`` (``e2_gate.txt``). The scan run found the new

@@ -112,5 +112,17 @@ verdict it lists the step. The run was not repeated after the fix.
 Release runs
 ============
 
-@@RELEASES@@
+After the run, the sign-off command's release runs ran in the same clone on
+the same databases, the lane's on four cores while the ECO's sign-off ran,
+and the two blocks' side by side with each other and with a trial of the
+test command (``t11_release.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS svr_lane: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+   SIGNOFF PASS moosomin_svr: 32 passed; not applicable: frozen, antenna
+   SIGNOFF PASS moosomin_svr_eco1: 33 passed; not applicable: antenna
+
+Each record check compared the run's figures with ``runs/signoff.csv`` as
+the ``--record`` runs of ``make signoff`` wrote it.
 

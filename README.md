@@ -22,7 +22,8 @@ scan, power and the hand-off views.
 
 ## Status
 
-Release 1.1 is commit 119b979. It adds the decision enable DEC_EN (CONTROL
+Release 1.1 is commit 119b979, and the commits after it add records and
+documents only. It adds the decision enable DEC_EN (CONTROL
 bit 3) as an ECO on release 1.0's routed block: a script on the final
 database adds ten cells in the fill, routes 57 nets again in windows with
 every other wire kept, and checks the router's DRC of the whole die against
@@ -64,7 +65,11 @@ byte those of B6 and T10.
   target itself exited 1: its final tally counted a FAIL line that the
   ECO's planted gate-level fault prints when it is caught. 119b979 counts
   only the steps' verdict lines, and the run's logs give no such line.
-@@RELEASES@@
+- Release runs on the same databases, in the same clone after the run
+  (`runs/moosomin_svr/t11_release.txt`): `SIGNOFF PASS svr_lane: 29
+  passed`, `SIGNOFF PASS moosomin_svr: 32 passed; not applicable: frozen,
+  antenna` and `SIGNOFF PASS moosomin_svr_eco1: 33 passed; not applicable:
+  antenna`, each with its record check against `runs/signoff.csv`.
 
 The table gives each target against the measured figure of the ECO block
 (E2) and the tile (B7) of that run, unless another run is named. The
@@ -88,7 +93,7 @@ tile's figures equal B6's, and release 1.0's block (T11) gave T10's.
 | mutants | 85 % and 70 % | tile 30 of 30 and 20 of 20, ECO block 28 of 30 and 18 of 20; the four survivors are those of release 1.0, which `formal/` proves equivalent in functional mode | B7 and E2 sign-off |
 | four-state reset, scan shift | no unknown control output, every chain flushed | pass on the final tile and the ECO block: no unknown control output after the full reset or after each reset alone at its minimum length, CONTROL reads 0x0000_0007 and the DEC_EN register is known after each, all 11 chains flushed (chain 9 with the DEC_EN register, 1,285 flops) | `tests/gate` in `make signoff`, B7, E2 |
 | tile Liberty against flat timing | within 15 ps at SS, TT and FF | at most 5.6 ps (clock-to-output at SS), 3.0 ps on setup and hold arcs, 1.8 ps from the tile alone, every lookup inside the tables | `make checks`, E2 |
-| ECO block sign-off, both modes, SS and FF | SIGNOFF PASS | PASS with `--record` (32 passed)@@ECOREL@@ | E2 |
+| ECO block sign-off, both modes, SS and FF | SIGNOFF PASS | PASS with `--record` (32 passed) and with `--release` (33 passed) | E2 |
 | ECO block setup and hold at sign-off | met | setup +23.6 ps at SS, hold +3.5 ps at SS and +2.0 ps at FF, both modes (42 of 42 slack items); release 1.0: +24.0, +3.4 and +4.6 ps | E2 sign-off |
 | ECO targets | 10 cells added, 0 removed, resized or moved, at most 64 nets rerouted | 10 added, 0 removed, 0 resized, 0 moved, 57 nets rerouted; frozen ports, pins, pin order, outline and placement unchanged | E2 sign-off, frozen and goals |
 | block static IR drop | at most 2.0 % | 1.56 % on VDD, 1.53 % on VSS (estimate: the SRAMs' power rests on their typical model) | E2 sign-off |
@@ -192,9 +197,9 @@ same conditions. The floorplan and scan target checks run on each level's
 placed database, and `signoff run --early` on each level's global
 placement. The parts run side by side on fixed core counts, set for 15
 cores by the `TEST_*` variables of the Makefile, and the command fails if
-any part fails. It passed in 13 min 22 s in a fresh clone of 667644f (CI
-set, HOME empty) on the 15 cores of this machine, and in 28 min 41 s on
-eb53cf9 on 4 cores while the block's two sign-off runs held the other 11.
+any part fails. It passed in 18 min 3 s in a fresh clone of a89011b (CI
+set, HOME empty) on this machine's 15 cores, which two sign-off release
+runs shared at the time; on release 1.0 it took 13 min 22 s alone.
 
 The implementation stages are make targets: `make help` lists them. Each stage
 saves a database under `build/` and runs again only when the content of its
