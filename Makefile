@@ -70,11 +70,10 @@ TEST_JOBS       ?= 12
 TEST_FLOW_CORES ?= 4
 TEST_LANE_CORES ?= 3
 TEST_TOP_CORES  ?= 6
-TEST_ECO1_CORES ?= 2
 TEST_PARTS      := test-signoff test-flow test-units test-model
 
 .PHONY: test test-model test-units test-signoff test-flow test-units-lane test-units-ctrl test-loop-latency \
-  test-signoff-lane test-signoff-top test-signoff-eco1
+  test-signoff-lane test-signoff-top
 
 test:
 	$(MAKE) --jobs=$(TEST_JOBS) --keep-going --output-sync=target --no-print-directory \
@@ -95,9 +94,8 @@ test-units-ctrl:
 test-loop-latency:
 	bash tests/bench/loop_latency.sh
 
-# Sign-off command on the sources, both levels and the ECO block, whose
-# sources are patched first
-test-signoff: test-signoff-lane test-signoff-top test-signoff-eco1
+# Sign-off command on the sources, both levels
+test-signoff: test-signoff-lane test-signoff-top
 
 test-signoff-lane:
 	$(SIGNOFF) run signoff/svr_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/lane \
@@ -107,9 +105,6 @@ test-signoff-top:
 	$(SIGNOFF) run signoff/moosomin_svr.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/top \
 	  -j $(TEST_TOP_CORES)
 
-test-signoff-eco1: eco1-sources
-	$(SIGNOFF) run signoff/moosomin_svr_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI)/eco1 \
-	  -j $(TEST_ECO1_CORES)
 
 # ============================================================================
 # Lane tile
@@ -380,20 +375,12 @@ clean-lane:
 -include flow/views.mk
 
 # ============================================================================
-# Release 1.1: decision-enable ECO on release 1.0's routed block
-# ============================================================================
-
--include eco/sources.mk
--include flow/eco1.mk
-
-# ============================================================================
 # Sign-off of every level from a clean checkout
 # ============================================================================
 
-# Every level is built to GDS and judged, release 1.1's ECO block included,
-# then the project's own checks run on the final layouts. The steps run side
+# Every level is built to GDS and judged, then the project's own checks run on the final layouts. The steps run side
 # by side where one does not need another: the block's synthesis beside the
-# tile's stages, the tile's sign-off beside the block's back end, and each
+# tile's stages, the tile's sign-off beside the block's back end, and the
 # block's sign-off beside the checks and the gate-level simulations. A failed
 # step stops only the steps that need it,
 # every other one still runs, so that every class of miss is seen, and the
@@ -411,8 +398,10 @@ SIGNOFF_TOP_CPUS     ?= 4-14
 SIGNOFF_SIDE_THREADS ?= 4
 SIGNOFF_RUN_THREADS  ?= 8
 SIGNOFF_STEPS := so-lane so-top-synth so-lane-signoff so-top-finish so-views so-top-signoff so-checks \
-  so-gate so-formal so-units so-eco1 so-eco1-views so-eco1-signoff so-eco1-checks so-eco1-gate
+  so-gate so-formal so-units
 
+# Only the steps' verdict lines count at the end, since a planted fault's
+# run prints FAIL lines of its own when it is caught.
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff:
 	mkdir -p $(SIGNOFF_STEP_LOGS)
@@ -421,15 +410,14 @@ signoff:
 	  && echo "make signoff: every step passed" \
 	  || { echo "make signoff: failed steps:"; grep -l '^FAIL  so-' $(SIGNOFF_STEP_LOGS)/*.log; exit 1; }
 
-# step(name, make arguments[, soft]): one step of make signoff into its own log;
-# a soft step's failure stops none of the steps that follow it
+# step(name, make arguments): one step of make signoff into its own log
 define step
 	@echo "== $(1) started $$(date -u +%FT%TZ): make $(2)" | tee $(SIGNOFF_STEP_LOGS)/$(1).log
 	@if $(MAKE) --no-print-directory $(2) >> $(SIGNOFF_STEP_LOGS)/$(1).log 2>&1; then \
 	  echo "PASS  $(1) ended $$(date -u +%FT%TZ)" | tee -a $(SIGNOFF_STEP_LOGS)/$(1).log; \
 	else \
 	  tail -n 30 $(SIGNOFF_STEP_LOGS)/$(1).log; \
-	  echo "FAIL  $(1) ended $$(date -u +%FT%TZ)" | tee -a $(SIGNOFF_STEP_LOGS)/$(1).log; $(if $(3),,exit 1;) \
+	  echo "FAIL  $(1) ended $$(date -u +%FT%TZ)" | tee -a $(SIGNOFF_STEP_LOGS)/$(1).log; exit 1; \
 	fi
 endef
 
@@ -443,35 +431,16 @@ so-top-finish: so-lane so-top-synth
 	$(call step,$@,THREADS=$(SIGNOFF_TOP_THREADS) TOP_CPUS=$(SIGNOFF_TOP_CPUS) top-finish)
 so-views: so-top-finish
 	$(call step,$@,THREADS=$(SIGNOFF_SIDE_THREADS) views views-check)
-so-top-signoff: so-views so-eco1
+so-top-signoff: so-views
 	$(call step,$@,THREADS=$(SIGNOFF_RUN_THREADS) TOP_CPUS=$(SIGNOFF_TOP_CPUS) SIGNOFF_RECORD=--record top-signoff)
-so-checks: so-views so-eco1
+so-checks: so-views
 	$(call step,$@,THREADS=$(SIGNOFF_SIDE_THREADS) checks)
-so-gate: so-lane so-top-finish so-eco1
-	$(call step,$@,--jobs=4 -C tests/gate all)
+so-gate: so-lane so-top-finish
+	$(call step,$@,--jobs=4 -C tests/gate all fault-dec-en)
 so-formal:
 	$(call step,$@,-C formal all fault)
 so-units:
 	$(call step,$@,test-units)
-
-# The ECO's router checks load the whole block (about 34 GB each), so the
-# block's sign-off run, whose routing check does the same, the checks and
-# the gate-level runs wait for them, and the ECO block's sign-off follows
-# the block's. The ECO's step ends without an
-# error either way, so that release 1.0's sign-off still runs after a failed
-# ECO; its verdict line fails make signoff at the end. Only the steps'
-# verdict lines count there, since a planted fault's run prints FAIL lines
-# of its own when it is caught.
-so-eco1: so-top-finish
-	$(call step,$@,THREADS=$(SIGNOFF_TOP_THREADS) TOP_CPUS=$(SIGNOFF_TOP_CPUS) eco1-synth eco1-finish,soft)
-so-eco1-views: so-eco1 so-views
-	$(call step,$@,THREADS=$(SIGNOFF_SIDE_THREADS) eco1-views)
-so-eco1-signoff: so-eco1-views so-top-signoff so-lane-signoff
-	$(call step,$@,THREADS=$(SIGNOFF_RUN_THREADS) TOP_CPUS=$(SIGNOFF_TOP_CPUS) SIGNOFF_RECORD=--record eco1-signoff)
-so-eco1-checks: so-eco1 so-checks
-	$(call step,$@,THREADS=$(SIGNOFF_SIDE_THREADS) eco1-checks)
-so-eco1-gate: so-eco1 so-gate
-	$(call step,$@,eco1-gate)
 
 # ============================================================================
 # Flow part of the tests: the tile through placement, the block through

@@ -10,8 +10,8 @@ import numpy as np
 from .channel import Channel, carrier_rotation, pack_words, quantize, random_rotation
 from .svr_model import (ADDRESS_BRIDGE_STATUS, ADDRESS_CAPTURE, ADDRESS_CAPTURE_DATA, ADDRESS_COEF,
                         ADDRESS_CONTROL, ADDRESS_GAINS, ADDRESS_HISTORY, ADDRESS_ID, ADDRESS_QUADRANT,
-                        ADDRESS_MEANS, ADDRESS_RECIPROCAL, ADDRESS_STATUS, GAINS_RESET, LANES, SvrModel,
-                        pack_word, unpack_word)
+                        ADDRESS_MEANS, ADDRESS_RECIPROCAL, ADDRESS_STATUS, CONTROL_DECISION, CONTROL_RESET,
+                        GAINS_RESET, LANES, SvrModel, pack_word, unpack_word)
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -29,6 +29,10 @@ TRANSFER_SPACING = 100
 
 # A checked read must return the same value over this many cycles after its start.
 READ_WINDOW = 64
+
+# Firmware's first write after reset: CONTROL at its reset value with DEC_EN set
+BRING_UP_START = 24
+BRING_UP_CONTROL = CONTROL_RESET | CONTROL_DECISION
 
 
 # ----------------------------------------------------------------------------
@@ -61,6 +65,15 @@ class Case:
 
     def write(self, start, address, data):
         self.transfers.append((start, 1, address, data, False))
+
+    def decision_write(self, start, data=BRING_UP_CONTROL):
+        """CONTROL write that may change DEC_EN in traffic.
+
+        The RTL lands it before the model does, so the flags of the lines in
+        between are not compared.
+        """
+        self.write(start, ADDRESS_CONTROL, data)
+        self.quiet.append((start, start + WRITE_LANDING))
 
     def gap_write(self, start, address, data):
         """Configuration write inside a gap of rx_valid, with the gap's decisions not compared."""
@@ -188,10 +201,10 @@ def write_case(case, directory=CASES_DIRECTORY):
 def case_smoke():
     case = Case("smoke", 2000)
     case.hold_reset(0, 7)
+    case.decision_write(BRING_UP_START)
     case.valid[8:] = 1
     words, _, _ = channel_words(Channel(seed=101), case.cycles)
     case.fill(0, words)
-    case.read(100, ADDRESS_ID)
     case.read(200, ADDRESS_GAINS)
     case.read(300, ADDRESS_CONTROL)
     case.read(400, ADDRESS_QUADRANT)
@@ -200,6 +213,7 @@ def case_smoke():
     case.read(700, ADDRESS_COEF + 1)
     case.read(800, ADDRESS_BRIDGE_STATUS)
     case.read(900, 0x0042)
+    case.read(1000, ADDRESS_ID)
     case.read(1300, ADDRESS_STATUS)
     for word in range(4):
         case.read(1400 + 100 * word, ADDRESS_HISTORY + word)
@@ -256,11 +270,12 @@ def phase_bursts(case, channel, first, last, spacing):
 def case_workload():
     case = Case("workload", 10000)
     case.hold_reset(0, 7)
+    case.decision_write(BRING_UP_START)
     case.valid[8:] = 1
     marks_every(case, 512, 40)
     rotation = random_rotation(np.random.default_rng(202))
     segment(case, Channel(seed=202, rotation=rotation), 0, case.cycles)
-    case.read(100, ADDRESS_ID)
+    case.read(130, ADDRESS_ID)
     for i, entry in enumerate((5, 6, 7)):
         for word in range(4):
             case.read(8400 + 400 * i + 100 * word, ADDRESS_HISTORY + 4 * entry + word)
@@ -271,6 +286,7 @@ def case_workload():
 def case_track_axes():
     case = Case("track_axes", 8000)
     case.hold_reset(0, 7)
+    case.decision_write(BRING_UP_START)
     case.valid[8:] = 1
     marks_every(case, 1000, 500)
     channel = Channel(seed=303, rotation=carrier_rotation([-1.0, 0.0, 0.0]))
@@ -287,6 +303,7 @@ def case_track_axes():
 def case_track_oblique():
     case = Case("track_oblique", 6000)
     case.hold_reset(0, 9)
+    case.decision_write(BRING_UP_START)
     case.valid[10:] = 1
     marks_every(case, 700, 300)
     segment(case, Channel(seed=404, rotation=carrier_rotation([-0.3, 0.8, 0.5], twist=0.7)), 0, case.cycles)
@@ -312,6 +329,7 @@ def case_track_oblique():
 def case_weak_carrier():
     case = Case("weak_carrier", 6000)
     case.hold_reset(0, 7)
+    case.decision_write(BRING_UP_START)
     case.valid[8:] = 1
     marks_every(case, 600, 100)
     rotation = random_rotation(np.random.default_rng(505))
@@ -324,6 +342,7 @@ def case_weak_carrier():
 def case_gaps():
     case = Case("gaps", 10000)
     case.hold_reset(0, 7)
+    case.decision_write(BRING_UP_START)
     case.valid[8::2] = 1
     for first, last in ((2400, 2549), (4600, 4799), (6500, 6599), (8000, 8299)):
         case.valid[first:last + 1] = 0
@@ -347,6 +366,7 @@ def case_gaps():
 def case_reset_mid():
     case = Case("reset_mid", 8000)
     case.hold_reset(0, 7)
+    case.decision_write(BRING_UP_START)
     case.valid[8:] = 1
     case.valid[2900:3060] = 0
     case.valid[6400:6600] = 0
@@ -357,14 +377,23 @@ def case_reset_mid():
     case.read(3100, ADDRESS_QUADRANT)
     case.hold_reset(3500, 3503)
     case.hold_reset(6450, 6453)
+
+    # Both resets clear DEC_EN, and firmware sets it again about 100 cycles
+    # after each, so words leave with their flags low until then.
+    case.decision_write(3600)
     case.read(3700, ADDRESS_QUADRANT)
     case.read(3800, ADDRESS_STATUS)
+    case.read(3900, ADDRESS_CONTROL)
+    case.read(6550, ADDRESS_CONTROL)
+    case.decision_write(6700)
+    case.read(6800, ADDRESS_CONTROL)
     return case
 
 
 def case_saturation():
     case = Case("saturation", 6000)
     case.hold_reset(0, 7)
+    case.decision_write(BRING_UP_START)
     case.valid[8:] = 1
     marks_every(case, 500, 20)
     generator = np.random.default_rng(808)

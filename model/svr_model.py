@@ -9,6 +9,7 @@ HALF = LANES // 2
 
 ID_VALUE = 0x5356_0000 | LANES
 CONTROL_RESET = 0x7
+CONTROL_DECISION = 0x8
 GAINS_RESET = 0x3367
 QUADRANT_RESET = 0x0
 
@@ -211,6 +212,10 @@ class RegisterFile:
         return self.control >> 2 & 1
 
     @property
+    def decision_enable(self):
+        return self.control >> 3 & 1
+
+    @property
     def tracker_gain(self):
         return self.gains & 0xF
 
@@ -355,7 +360,7 @@ class SvrModel:
     def _write_register(self, address, data):
         registers = self.registers
         if address == ADDRESS_CONTROL:
-            registers.control = data & 0x7
+            registers.control = data & 0xF
         elif address == ADDRESS_GAINS:
             registers.gains = data & 0x377F
         elif address == ADDRESS_QUADRANT:
@@ -577,10 +582,13 @@ class SvrModel:
 
         pm, qm = broadcast_means(self.power_mean, self.zero_mean)
 
-        # broadcast valid and decision markers
+        # broadcast valid and decision markers, the last pair gated by DEC_EN
         taken = since_reset >= VALID_HOLD_CYCLES
         broadcast = (rx_valid & taken, rx_mark & taken)
-        self.decision_delay = [(self.broadcast_valid, self.broadcast_mark)] + self.decision_delay[:-1]
+        last_valid, last_mark = self.decision_delay[-2]
+        enable = registers.decision_enable
+        self.decision_delay = ([(self.broadcast_valid, self.broadcast_mark)] + self.decision_delay[:-2]
+                               + [(last_valid & enable, last_mark & enable)])
 
         # C0 inputs, C1 halves
         west, east = self.inputs_sum

@@ -75,17 +75,19 @@ module moosomin_svr #(
 
   logic word_valid;
   logic word_mark;
+  logic decision_enable;
 
   svr_broadcast broadcast (
-      .clk        (clk_core),
-      .reset      (core_reset),
-      .word_hold  (word_hold),
-      .rx_valid   (rx_valid),
-      .rx_mark    (rx_mark),
-      .word_valid (word_valid),
-      .word_mark  (word_mark),
-      .dec_valid  (dec_valid),
-      .dec_mark   (dec_mark)
+      .clk             (clk_core),
+      .reset           (core_reset),
+      .word_hold       (word_hold),
+      .decision_enable (decision_enable),
+      .rx_valid        (rx_valid),
+      .rx_mark         (rx_mark),
+      .word_valid      (word_valid),
+      .word_mark       (word_mark),
+      .dec_valid       (dec_valid),
+      .dec_mark        (dec_mark)
   );
 
   // ==========================================================================
@@ -270,6 +272,7 @@ module moosomin_svr #(
       .track_enable      (track_enable),
       .phase_enable      (phase_enable),
       .history_enable    (history_enable),
+      .decision_enable   (decision_enable),
       .tracker_gain      (tracker_gain),
       .mean_shift        (mean_shift),
       .phase_gain        (phase_gain),

@@ -6,6 +6,7 @@ module svr_broadcast (
     input  logic clk,
     input  logic reset,
     input  logic word_hold,
+    input  logic decision_enable,
     input  logic rx_valid,
     input  logic rx_mark,
     output logic word_valid,
@@ -28,14 +29,17 @@ module svr_broadcast (
     end
   end
 
-  // Seven more registers match the tile's latency to dec_data
+  // Seven more registers match the tile's latency to dec_data. The last
+  // pair is gated by DEC_EN, so the flags follow it one edge after a write.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_delay <= '0;
       mark_delay  <= '0;
     end else begin
-      valid_delay <= {valid_delay[5:0], word_valid};
-      mark_delay  <= {mark_delay[5:0], word_mark};
+      valid_delay[5:0] <= {valid_delay[4:0], word_valid};
+      valid_delay[6]   <= valid_delay[5] & decision_enable;
+      mark_delay[5:0]  <= {mark_delay[4:0], word_mark};
+      mark_delay[6]    <= mark_delay[5] & decision_enable;
     end
   end
 

@@ -32,6 +32,7 @@ module svr_regfile #(
     output logic         track_enable,
     output logic         phase_enable,
     output logic         history_enable,
+    output logic         decision_enable,
     output logic [3:0]   tracker_gain,
     output logic [2:0]   mean_shift,
     output logic [2:0]   phase_gain,
@@ -115,13 +116,15 @@ module svr_regfile #(
   // CONTROL
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      track_enable   <= 1'b1;
-      phase_enable   <= 1'b1;
-      history_enable <= 1'b1;
+      track_enable    <= 1'b1;
+      phase_enable    <= 1'b1;
+      history_enable  <= 1'b1;
+      decision_enable <= 1'b0;
     end else begin
-      track_enable   <= access_wdata[0];
-      phase_enable   <= access_wdata[1];
-      history_enable <= access_wdata[2];
+      track_enable    <= access_wdata[0];
+      phase_enable    <= access_wdata[1];
+      history_enable  <= access_wdata[2];
+      decision_enable <= access_wdata[3];
     end
   end
 
@@ -180,7 +183,7 @@ module svr_regfile #(
         register_data = {16'h5356, 8'h00, LANE_COUNT};
       end
       ADDR_CONTROL: begin
-        register_data[2:0] = {history_enable, phase_enable, track_enable};
+        register_data[3:0] = {decision_enable, history_enable, phase_enable, track_enable};
       end
       ADDR_GAINS: begin
         register_data[3:0]   = tracker_gain;

@@ -33,7 +33,7 @@ package svr_tb_pkg;
   localparam logic [31:0] RESET_MEANS       = 32'h0000_0000;
   localparam logic [31:0] COEF_ONE          = 32'h0000_0400;
 
-  localparam logic [31:0] MASK_CONTROL      = 32'h0000_0007;
+  localparam logic [31:0] MASK_CONTROL      = 32'h0000_000F;
   localparam logic [31:0] MASK_GAINS        = 32'h0000_377F;
   localparam logic [31:0] MASK_QUADRANT     = 32'h0000_000F;
   localparam logic [31:0] MASK_CAPTURE      = 32'h0000_001F;
@@ -41,6 +41,7 @@ package svr_tb_pkg;
   localparam logic [31:0] CONTROL_TRACK     = 32'h0000_0001;
   localparam logic [31:0] CONTROL_PHASE     = 32'h0000_0002;
   localparam logic [31:0] CONTROL_HISTORY   = 32'h0000_0004;
+  localparam logic [31:0] CONTROL_DECISION  = 32'h0000_0008;
 
   localparam logic [31:0] CAPTURE_SYNC_MARK = 32'h0000_0010;
   localparam logic [31:0] CAPTURE_START     = 32'h0000_0100;

@@ -22,6 +22,7 @@ def started_model(cycles=40):
 
 def valid_trace(pulse_cycle, cycles=60):
     model = SvrModel()
+    model.schedule_write(RESET_LOW + 4, ADDRESS_CONTROL, 0xF)
     outputs = []
     for c in range(cycles):
         model.step(0 if c < RESET_LOW else 1, 1 if c == pulse_cycle else 0, 1 if c == pulse_cycle else 0, QUIET)

@@ -20,8 +20,9 @@ LANE_NETLIST ?= $(ROOT)/build/svr_lane/final.v
 TOP_NETLIST  ?= $(ROOT)/build/moosomin_svr/final.v
 TOP_DESIGN   ?= $(ROOT)/design.json
 GATE_TB_DIR  ?= $(HERE)
-CHAIN_FLOPS  ?=
-RESET_FLOPS  ?=
+DEC_EN_FLOP  := decision_enable
+CHAIN_FLOPS  ?= $(DEC_EN_FLOP)
+RESET_FLOPS  ?= DEC_EN_QN=$(DEC_EN_FLOP)
 LANE_WORK    ?= $(BUILD)/lane
 TOP_WORK     ?= $(BUILD)/top
 RAM_MODELS   := $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram_256x64.sv
@@ -32,9 +33,12 @@ TOP_TIMEOUT  ?= 10800
 
 .PHONY: all reset-sim-lane reset-sim-top reset-alone-lane reset-alone-top reset-alone-core reset-alone-reg \
         scan-sim-lane scan-sim-top fault-reset-lane fault-scan-lane fault-reset-top fault-scan-top \
-        fault-alone-lane fault-alone-core fault-alone-reg eco1 fault-eco1-dec-en odb-netlist clean
+        fault-alone-lane fault-alone-core fault-alone-reg fault-dec-en faults odb-netlist clean
 
 all: reset-sim-lane reset-alone-lane scan-sim-lane reset-sim-top reset-alone-top scan-sim-top
+
+faults: fault-reset-lane fault-scan-lane fault-reset-top fault-scan-top fault-alone-lane fault-alone-core \
+        fault-alone-reg fault-dec-en
 
 # ============================================================================
 # Shared inputs
@@ -152,7 +156,11 @@ scan-sim-top: $(BUILD)/cells.v
 # ============================================================================
 
 # Run a check on a bad netlist in a folder and require its own FAIL line:
-# target, netlist and work variables, folder, text of the FAIL line
+# target, netlist and work variables, folder, text of the FAIL line.
+# Every fault target lists the shared inputs of its check (cells.v and the
+# RTL tables), so that this make builds them once before the sub-makes
+# start. A sub-make that found them missing would write them while another
+# run reads them.
 define expect_failure
 	status=0; \
 	$(MAKE) --no-print-directory $(1) $(2) > $(3)/make.log 2>&1 || status=$$?; \
@@ -167,7 +175,7 @@ endef
 # GAINS. The scan runs have the scan enable of one flop tied low, which cuts
 # its chain.
 fault-reset-lane: FAULT = $(BUILD)/fault-reset
-fault-reset-lane: $(BUILD)/cells.v
+fault-reset-lane: $(BUILD)/cells.v $(BUILD)/svr_lane.json
 	$(call need_files,$(LANE_NETLIST))
 	mkdir -p $(FAULT)
 	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --pin ENA $(LANE_NETLIST) $(FAULT)/svr_lane.v
@@ -185,7 +193,7 @@ fault-scan-lane: $(BUILD)/cells.v
 	@echo "PASS  the scan simulation fails on a tile with one scan enable cut"
 
 fault-reset-top: FAULT = $(BUILD)/fault-reset-top
-fault-reset-top: $(BUILD)/cells.v
+fault-reset-top: $(BUILD)/cells.v $(BUILD)/moosomin_svr.json
 	$(call need_files,$(TOP_NETLIST) $(LANE_NETLIST))
 	mkdir -p $(FAULT)
 	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --instance gains_gate --pin ENA $(TOP_NETLIST) $(FAULT)/moosomin_svr.v
@@ -205,7 +213,7 @@ fault-scan-top: $(BUILD)/cells.v
 # θ gate and the block's means gate ignore the reset, and the register
 # side's read-data gate never opens.
 fault-alone-lane: FAULT = $(BUILD)/fault-alone-lane
-fault-alone-lane: $(BUILD)/cells.v
+fault-alone-lane: $(BUILD)/cells.v $(BUILD)/svr_lane.json
 	$(call need_files,$(LANE_NETLIST))
 	mkdir -p $(FAULT)
 	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --pin ENA $(LANE_NETLIST) $(FAULT)/svr_lane.v
@@ -214,7 +222,7 @@ fault-alone-lane: $(BUILD)/cells.v
 	@echo "PASS  the tile's reset in traffic fails on a tile whose clock gate ignores the reset"
 
 fault-alone-core: FAULT = $(BUILD)/fault-alone-core
-fault-alone-core: $(BUILD)/cells.v
+fault-alone-core: $(BUILD)/cells.v $(BUILD)/moosomin_svr.json
 	$(call need_files,$(TOP_NETLIST) $(LANE_NETLIST))
 	mkdir -p $(FAULT)
 	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --instance means_gate --pin ENA $(TOP_NETLIST) $(FAULT)/moosomin_svr.v
@@ -223,7 +231,7 @@ fault-alone-core: $(BUILD)/cells.v
 	@echo "PASS  the core reset alone fails on a block whose means gate ignores the reset"
 
 fault-alone-reg: FAULT = $(BUILD)/fault-alone-reg
-fault-alone-reg: $(BUILD)/cells.v
+fault-alone-reg: $(BUILD)/cells.v $(BUILD)/moosomin_svr.json
 	$(call need_files,$(TOP_NETLIST) $(LANE_NETLIST))
 	mkdir -p $(FAULT)
 	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --instance rdata_gate --pin ENA $(TOP_NETLIST) $(FAULT)/moosomin_svr.v
@@ -231,45 +239,17 @@ fault-alone-reg: $(BUILD)/cells.v
 	    read of BRIDGE_STATUS in the first cycle after the register reset)
 	@echo "PASS  the register reset alone fails on a block whose read-data gate never opens"
 
-# ============================================================================
-# Decision-enable ECO of the block
-# ============================================================================
-
-# The ECO block runs the block's checks on its own netlist, with its patched
-# RTL for the gate table and the reset testbenches of eco/dec_en_gate.patch.
-# The tile is unchanged, so its runs are not repeated.
-ECO1_SOURCES ?= $(ROOT)/build/eco1/src
-ECO1_NETLIST ?= $(ROOT)/build/eco1/final.v
-ECO1_BUILD   ?= $(BUILD)/eco1
-ECO1_PATCH   := $(ROOT)/eco/dec_en_gate.patch
-ECO1_TB_DIR  := $(ECO1_BUILD)/src/tests/gate
-ECO1_TB      := reset_top_tb.sv reset_alone_top_tb.sv scan_top_tb.sv shift.vh
-ECO1_FLOP    := decision_enable
-ECO1_RUN     := BUILD=$(ECO1_BUILD) TOP_DESIGN=$(ECO1_SOURCES)/design.json GATE_TB_DIR=$(ECO1_TB_DIR) \
-                CHAIN_FLOPS=$(ECO1_FLOP) RESET_FLOPS=DEC_EN_QN=$(ECO1_FLOP)
-
-$(ECO1_TB_DIR)/patched: $(addprefix $(HERE)/,$(ECO1_TB)) $(ECO1_PATCH)
-	rm -rf $(ECO1_BUILD)/src
-	mkdir -p $(ECO1_TB_DIR)
-	cp $(addprefix $(HERE)/,$(ECO1_TB)) $(ECO1_TB_DIR)/
-	patch -p1 -s -f --no-backup-if-mismatch -d $(ECO1_BUILD)/src < $(ECO1_PATCH)
-	touch $@
-
-eco1: $(ECO1_TB_DIR)/patched
-	$(call need_files,$(ECO1_NETLIST) $(LANE_NETLIST) $(ECO1_SOURCES)/design.json)
-	$(MAKE) --no-print-directory reset-sim-top reset-alone-top scan-sim-top $(ECO1_RUN) TOP_NETLIST=$(ECO1_NETLIST)
-
 # The core reset alone must fail on a block whose DEC_EN flop loads 1 in
 # every enabled edge, reset included.
-fault-eco1-dec-en: FAULT = $(ECO1_BUILD)/fault-dec-en
-fault-eco1-dec-en: $(ECO1_TB_DIR)/patched
-	$(call need_files,$(ECO1_NETLIST) $(LANE_NETLIST) $(ECO1_SOURCES)/design.json)
+fault-dec-en: FAULT = $(BUILD)/fault-dec-en
+fault-dec-en: $(BUILD)/cells.v $(BUILD)/moosomin_svr.json
+	$(call need_files,$(TOP_NETLIST) $(LANE_NETLIST))
 	mkdir -p $(FAULT)
-	$(PYTHON) $(HERE)/netlist.py tie --cell '^SDFH' --instance '$(ECO1_FLOP)' --pin D --value 1 \
-	    $(ECO1_NETLIST) $(FAULT)/moosomin_svr.v
-	$(call expect_failure,reset-alone-core,$(ECO1_RUN) TOP_NETLIST=$(FAULT)/moosomin_svr.v TOP_WORK=$(FAULT),$\
-	    $(FAULT),read of CONTROL after the core reset)
-	@echo "PASS  the core reset alone fails on an ECO block whose DEC_EN flop ignores the reset"
+	$(PYTHON) $(HERE)/netlist.py tie --cell '^SDFH' --instance '$(DEC_EN_FLOP)' --pin D --value 1 \
+	    $(TOP_NETLIST) $(FAULT)/moosomin_svr.v
+	$(call expect_failure,reset-alone-core,TOP_NETLIST=$(FAULT)/moosomin_svr.v TOP_WORK=$(FAULT),$(FAULT),$\
+	    read of CONTROL after the core reset)
+	@echo "PASS  the core reset alone fails on a block whose DEC_EN flop ignores the reset"
 
 # ============================================================================
 # Netlist of a placed top

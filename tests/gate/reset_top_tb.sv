@@ -19,6 +19,9 @@ module reset_top_tb;
   localparam logic [15:0] ADDRESS_QUADRANT      = 16'h0003;
   localparam logic [15:0] ADDRESS_BRIDGE_STATUS = 16'h8000;
 
+  // CONTROL after reset, DEC_EN (bit 3) clear
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0007;
+
   logic         clk_core = 1'b0;
   logic         clk_reg = 1'b0;
   logic         rst_core_n = 1'b0;
@@ -184,10 +187,15 @@ module reset_top_tb;
       end
     join
 
+    // DEC_EN also gates dec_valid, which the reset clears as well, so its
+    // own flop and the read of CONTROL show whether the reset reached it.
+    report(!unknown(`DEC_EN_QN),
+           $sformatf("DEC_EN flop known after reset, QN %b", `DEC_EN_QN));
+
     // An access in the first cycles after both resets
     read_register(ADDRESS_BRIDGE_STATUS, 32'h0, 32'hffff_fffe, "BRIDGE_STATUS");
     read_register(ADDRESS_ID, 32'h5356_0010, 32'hffff_ffff, "ID");
-    read_register(ADDRESS_CONTROL, 32'h0000_0007, 32'hffff_ffff, "CONTROL");
+    read_register(ADDRESS_CONTROL, CONTROL_RESET, 32'hffff_ffff, "CONTROL, DEC_EN clear");
     read_register(ADDRESS_GAINS, 32'h0000_3367, 32'hffff_ffff, "GAINS");
     read_register(ADDRESS_QUADRANT, 32'h0000_0000, 32'hffff_ffff, "QUADRANT");
     while (core_samples < CHECK_CYCLES) @(posedge clk_core);
