@@ -292,7 +292,7 @@ module ctrl_tb;
 
     // Writable fields only
     write_reg(16'h0001, 32'hFFFF_FFFA);
-    check_reg(16'h0001, 32'h0000_0002);
+    check_reg(16'h0001, 32'h0000_000A);
     write_reg(16'h0002, 32'hFFFF_FFFF);
     check_reg(16'h0002, 32'h0000_377F);
     write_reg(16'h0003, 32'hFFFF_FFF9);
