@@ -13,8 +13,8 @@ of the reference model showed two faults in the fixes (S5 and S6), and the
 analysis of a surviving mutant showed a hazard in the register bridge (S7).
 They were reviewed in the same way. Each finding is
 listed below with the fix that the specification carries and the test or
-run that covers it. The change plan of release 1.1 had a review of its own
-(section 3).
+run that covers it. The change plans of release 1.1 and release 1.2 had reviews of
+their own (sections 3 and 4).
 
 2 Findings
 ==========
@@ -129,4 +129,55 @@ C5    A CONTROL write that waits through a core reset is    minor     The interf
 C6    dec_valid and DEC_EN are both cleared by the core     minor     The gate-level reset check reads the new    four-state reset simulation of the ECO
       reset, so the port-level four-state check shows                 register after a core reset at its          netlist
       nothing new for the bit.                                        minimum length.
+====  ====================================================  ========  ==========================================  ==========================================
+
+Release 1.2 carries DEC_EN in its sources and is built by the main flow, so
+C1, C2 and C4 concern only the build of release 1.1 from its release commit.
+C3, C5 and C6 stand for every release that has DEC_EN.
+
+4 Change review for release 1.2
+===============================
+
+The power recovery plan of release 1.2 was reviewed once by a reviewer who
+had the requirements, the plan, the specification, the interface and
+integration notes, the RTL, constraints, flow and run records of release
+1.1. The plan was changed for each finding below. The reviewer found the
+SRAM clock gating sound against the wrappers' held read data, the SRAM
+contents through a core reset, shift mode and the 4-cycle minimum core
+reset, and confirmed the block's power split and insertion budget.
+
+====  ====================================================  ========  ==========================================  ==========================================
+ID    Failing case                                          Severity  Fix or reason for none                      Test or run
+====  ====================================================  ========  ==========================================  ==========================================
+P1    Balancing the controller's tree at SS against the     serious   The balance at FF of the specification's    sign-off hold at FF in both modes, the
+      tile registers moves the tile registers' FF arrival             section 9 stays. If the tile's tree gets    flat timing script's hold at FF through
+      about 41 ps later (release 1.0: tile mean 371.5 ps              shorter, the trunk adds the same delay at   every tile input and tile-to-tile hop,
+      SS and 237.5 ps FF, controller mean 435.2 and                   FF, so the tile registers' FF arrival and   and the top's share and the spread at
+      254.9 ps). rx_stokes has a 0 ps minimum input                   the port reference stay as in release       the tile pins in ``make checks``
+      delay, and the tile closes its south inputs for                 1.1. No claim of fewer top hold buffers.
+      hold on data at least 15 ps after its own mean
+      clock, so the margin goes from +17.4 ps to about
+      −24 ps on all 512 inputs, and coef_in of tiles 7
+      and 8 sees up to 47 ps of early centre clock
+      against the 40 ps it is closed for.
+P2    A gated register that the core reset must leave       serious   A register outside every reset is gated     bench ``svr_read_reset_tb``: a written
+      alone is reloaded during reset, because the clock               only with the wrapper's reset input tied    register read with a core reset between
+      gate wrapper ORs its domain's reset into the                    low (the bridge core's request              the core-side acknowledge and reg_ack,
+      enable. GAINS written to 0x0000_0741 and read, the              synchronizer, acknowledge and read data,    at several offsets, returns the written
+      core side acknowledges with core_rdata =                        the SRAM wrappers' held read data). A       value
+      0x0741, the core reset falls 1 ns later, and from               synchronizer is never gated.
+      D+4 core_rdata shows GAINS' reset value
+      0x0000_3367, which the register side returns.
+P3    The first plan's tile split added up to 7.79 mW       minor     Each row includes its cells' leakage, and   release 1.2's before-and-after power
+      (100.7%), since leakage stood in two rows.                      the hold buffers' row is 0.03 mW.           table, by class
+P4    The plan's 225 ps tile insertion was the estimate     minor     The plan gives the signed-off figure.       ``make checks`` insertion per tile
+      straight after the tree. The signed-off tile has
+      195.6 ps, and 170.4 ps in place on release 1.0.
+P5    Sign-off counts lane 0's power sixteen times, and     minor     Activity-based choices are confirmed on     power report by unit for lane 0 and an
+      lane 0 has its outer sum and phase inputs tied                  an inner lane.                              inner lane
+      low, so a gating choice from lane 0's activity
+      can be wrong for inner lanes.
+P6    Every port cycle for cycle as release 1.1 cannot      minor     The claim is limited to functional mode,    scan shift simulation of every chain,
+      hold for scan_out, because chains are stitched                  and the new chain lists go with the         and the chain lists among the views
+      again by location and the patterns change.                      views.
 ====  ====================================================  ========  ==========================================  ==========================================

@@ -27,9 +27,9 @@ stalls.
 The ports, the register map and every rule at a shared resource are given
 in *moosomin-svr Interface*. This document gives the function, the
 arithmetic and the timing from which the reference model and the RTL are
-written. It describes release 1.1, which adds the decision enable DEC_EN
-(section 6.1) to release 1.0 as an engineering change on the routed block
-(section 12).
+written. It describes release 1.2, which has release 1.1's function,
+including the decision enable DEC_EN (section 6.1), with less power
+(section 13).
 
 1.1 Notation
 ------------
@@ -459,12 +459,12 @@ word_mark is held low together with word_valid, and rx_mark is not
 qualified by rx_valid. The broadcast registers and the seven registers
 after them are cleared by R.
 
-In release 1.1 the last of the eight registers of each flag loads its
-input ANDed with DEC_EN (CONTROL bit 3), so dec_valid and dec_mark are
-still driven straight from registers. While DEC_EN is 0 both flags are low,
-and dec_data and the rest of the block are unaffected. DEC_EN is cleared by
-R, so after a core reset no word is flagged until software sets it. With
-DEC_EN set the block behaves exactly as release 1.0, which had no DEC_EN.
+The last of the eight registers of each flag loads its input ANDed with
+DEC_EN (CONTROL bit 3), so dec_valid and dec_mark are driven straight from
+registers. While DEC_EN is 0 both flags are low, and dec_data and the rest
+of the block are unaffected. DEC_EN is cleared by R, so after a core reset
+no word is flagged until software sets it. DEC_EN came with release 1.1,
+and with it set the block behaves as release 1.0, which had none.
 
 A CONTROL write updates DEC_EN at the edge U that raises the core side's
 acknowledge (section 6.5). The flag registers load with the new value from
@@ -519,6 +519,14 @@ Each macro has one port and returns read data in the cycle after the read.
 The wrapper holds that data until the next read. Engine writes have
 priority. A register read of a RAM is issued in the first cycle in which the
 engine does not write that RAM, which comes within two cycles.
+
+Each wrapper gates its macro's clock with the macro's enable (ce_in), so
+the macro sees an edge only in a cycle that reads or writes it. The macro
+samples the same enable, so it acts on exactly the edges it did ungated.
+The core reset and scan_en open the gate, as for every gate of section 7.3.
+The held read data is loaded through a second gate, enabled in the cycle
+after a read, when the macro drives its data. That register is outside
+every reset, so its gate takes no reset (section 7.3).
 
 6.5 Register bridge
 -------------------
@@ -692,7 +700,10 @@ chains: four per half through the tiles, two in the controller's clk_core
 logic and one in its clk_reg logic. Clock gates are ICG cells behind a
 wrapper, with their test enable on scan_en, and the wrapper ORs its
 domain's synchronous reset into the enable, so a reset reaches every
-register behind a closed gate. In test mode the reset synchronizers are
+register behind a closed gate. A register that no reset clears is gated
+with the wrapper's reset input tied low, since an open gate would reload it
+during the reset and lose the value that the reset must leave. A
+synchronizer is never gated. In test mode the reset synchronizers are
 bypassed, so the tester controls both resets, and the tester holds both
 resets still during capture.
 
@@ -865,14 +876,15 @@ tile aspect ratio, height        3.5     the tile's die, width 1
 12 Release 1.1 engineering change
 =================================
 
-Release 1.1 adds DEC_EN as an engineering change on release 1.0's routed
-block. Release 1.0's RTL, testbench, model and scripts are kept as they are,
-so that make rebuilds that block. The RTL, model and testbench changes are
-patches in ``eco/``, which ``make eco1-sources`` applies to a copy in
-``build/eco1/src``, and the sign-off run of the changed block reads that
-copy. The ECO script edits release 1.0's final database, and the
-equivalence check compares the edited netlist with the patched RTL register
-by register.
+Release 1.1 added DEC_EN as an engineering change on release 1.0's routed
+block. Release 1.0's RTL, testbench, model and scripts were kept as they
+were, so that make rebuilt that block, and the RTL, model and testbench
+changes were patches that make applied to a copy. The ECO script edited
+release 1.0's final database, and the equivalence check compared the
+edited netlist with the patched RTL register by register. The release
+commit holds the patches, the ECO stage and its sign-off configuration.
+From release 1.2 on, DEC_EN is part of the sources and the main flow builds
+it, so this section describes release 1.1 only.
 
 12.1 Cells and nets
 -------------------

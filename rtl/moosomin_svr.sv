@@ -333,6 +333,7 @@ module moosomin_svr #(
   svr_history history (
       .clk            (clk_core),
       .reset          (core_reset),
+      .scan_en        (scan_en),
       .history_enable (history_enable),
       .cycle          (cycle),
       .bus_matrix     (bus_matrix),

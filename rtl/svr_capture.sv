@@ -128,7 +128,9 @@ module svr_capture #(
         .we_in   (ram_write[bank]),
         .wd_in   ({word, even_word}),
         .clk     (clk),
-        .ce_in   (ram_write[bank] | ram_read[bank])
+        .ce_in   (ram_write[bank] | ram_read[bank]),
+        .reset   (reset),
+        .scan_en (scan_en)
     );
   end
 

@@ -5,6 +5,7 @@
 module svr_history (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
     input  logic         history_enable,
     input  logic [9:0]   cycle,
     input  logic [107:0] bus_matrix,
@@ -44,7 +45,9 @@ module svr_history (
       .we_in   (write),
       .wd_in   ({count[15:8], bus_reciprocal, bus_matrix}),
       .clk     (clk),
-      .ce_in   (write | read_granted)
+      .ce_in   (write | read_granted),
+      .reset   (reset),
+      .scan_en (scan_en)
   );
 
   assign read_data = ram_data[32 * read_addr[1:0] +: 32];

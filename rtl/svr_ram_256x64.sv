@@ -8,19 +8,33 @@ module svr_ram_256x64 (
     input  logic           we_in,
     input  logic [63:0]    wd_in,
     input  logic           clk,
-    input  logic           ce_in
+    input  logic           ce_in,
+    input  logic           reset,
+    input  logic           scan_en
 );
 
   logic [63:0]    macro_data;
+  logic           macro_clk;
+  logic           hold_clk;
   logic           read_done;
   logic [63:0]    held_data;
+
+  // The macro sees an edge only in cycles that read or write it, since its
+  // clock pin draws most of its power on idle edges.
+  svr_clock_gate macro_gate (
+      .clk         (clk),
+      .enable      (ce_in),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk)
+  );
 
   fakeram_256x64 macro (
       .rd_out  (macro_data),
       .addr_in (addr_in),
       .we_in   (we_in),
       .wd_in   (wd_in),
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (ce_in)
   );
 
@@ -29,10 +43,18 @@ module svr_ram_256x64 (
     read_done <= ce_in & !we_in;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      held_data <= macro_data;
-    end
+  // The held data is outside every reset, so its gate takes no reset. A
+  // reset that opened it would load the macro's output over the last read.
+  svr_clock_gate hold_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .reset       (1'b0),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_data <= macro_data;
   end
 
   // The macro drives its data only in the cycle after a read.

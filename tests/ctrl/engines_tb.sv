@@ -39,6 +39,7 @@ module engines_tb;
   svr_history history (
       .clk            (clk),
       .reset          (reset),
+      .scan_en        (1'b0),
       .history_enable (1'b1),
       .cycle          (cycle),
       .bus_matrix     (bus_matrix),
