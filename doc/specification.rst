@@ -970,3 +970,58 @@ The filler cells removed cover at least the 4.806 um of the new cells in
 their rows. Where a filler cell reaches beyond a new cell, its remainder is
 filled again, so no site is left empty and no filler cell is removed
 beyond the new cells' rows and widths.
+
+13 Power
+========
+
+Release 1.2 keeps release 1.1's function, outlines, pins, clocks and limits
+and draws at least 10% less power. Power is the sign-off's figure at TT
+(0.70 V, 25 °C) in functional mode, with the activity of the sustained
+workload (10,000 cycles with every lane valid in every cycle, history
+writes and a few register reads, no capture). The block's figure counts
+lane 0's tile power sixteen times, 4 mW for each SRAM, and the SRAMs' own
+Liberty power with the rest of the controller.
+
+13.1 Budget
+-----------
+
+Release 1.1 draws 156.9 mW, so the block's goal is 141.2 mW. The budget
+below meets it with 0.1 mW to spare. Each level's sign-off configuration
+carries its goal.
+
+==========================  ============  ============  ===========================================
+Part                        Release 1.1   Budget        Basis
+==========================  ============  ============  ===========================================
+tile, each of 16            7.74 mW       7.35 mW       5% less, from gated registers and fewer
+                                                        and smaller repair cells
+SRAMs, as counted           12.0 mW       12.0 mW       4 mW each, fixed by the limits
+SRAMs, own Liberty power    8.5 mW        0.8 mW        clock edges only in cycles that use a macro
+controller                  12.6 mW       10.7 mW       15% less, from gated registers and fewer
+                                                        and smaller repair cells
+block                       156.9 mW      141.1 mW      goal 141.2 mW
+==========================  ============  ============  ===========================================
+
+13.2 Clock gates
+----------------
+
+The clock gates that release 1.2 adds are listed below. Each is an ICG
+behind the wrapper of section 7.3, and scan_en opens every one of them. A
+gate whose registers have no reset takes none.
+
+==========================  ================================  =========================  ========
+Unit                        Registers                         Enable                     Reset
+==========================  ================================  =========================  ========
+tile coefficient bus        coef_out and the multiplier copy  input differs from the     none
+                            (151 bits, 150 flops after          registers' value
+                            merging)
+controller coefficient bus  C5's bus registers (158 bits)    input differs from the     R
+                                                              registers' value
+SRAM wrapper, each of 3     the macro's clock pin             the macro's ce_in          R
+SRAM wrapper, each of 3     held read data                    read done, the cycle       none
+                                                              after a read
+==========================  ================================  =========================  ========
+
+A register that loads its input only when the input differs from its value
+holds the same value in every cycle as one that loads in every cycle, so
+the coefficient bus gates change nothing at any port. The controller's
+bus gate also opens in reset, which loads the bus's reset values.

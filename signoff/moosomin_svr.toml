@@ -125,6 +125,12 @@ driver = "BUFx2_ASAP7_75t_R"
 name   = "rst_*"
 driver = "BUFx2_ASAP7_75t_R"
 
+# Power on the sustained workload, release 1.1's 156.9 mW less 10%
+# (Design Specification, section 13)
+[[goal]]
+figure = "power_mw"
+max    = 141.2
+
 # SRAMs of the kit, with the simulation models of the testbench
 [[macro]]
 name  = "fakeram_256x128"

@@ -50,6 +50,12 @@ name      = ["sum_out*", "coef_out*", "phase_to_outer*", "phase_to_inner*", "sca
 output_ns = [-0.02, 0.83]
 load_ff   = 3
 
+# Power on the sustained workload, from the tile's share of the block's
+# budget (Design Specification, section 13)
+[[goal]]
+figure = "power_mw"
+max    = 7.35
+
 # SRAM models for the top's bench, in which the tile is tested where it stands
 [[macro]]
 name  = "fakeram_256x128"

@@ -25,22 +25,20 @@ $root_net setSigType CLOCK
 # the trunk's drive strength.
 $port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
-# Tiles and SRAMs leave the root net while the controller's tree is built,
-# since the tree builder would put all nineteen on one macro tree.
+# Tiles leave the root net while the controller's tree is built, since the
+# tree builder would put all sixteen on one macro tree. The SRAMs' clock pins
+# sit behind their wrappers' clock gates, which the tree builder clocks with
+# the registers.
 set tile_pins {}
-set ram_pins {}
 foreach iterm [$root_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {[$master getName] eq "svr_lane"} {
+  if {[[[$iterm getInst] getMaster] getName] eq "svr_lane"} {
     lappend tile_pins $iterm
-  } elseif {[string match fakeram* [$master getName]]} {
-    lappend ram_pins $iterm
   }
 }
-foreach iterm [concat $tile_pins $ram_pins] {
+foreach iterm $tile_pins {
   $iterm disconnect
 }
-puts "clock root [$root_net getName]: [llength $tile_pins] tile and [llength $ram_pins] SRAM clock pins set aside"
+puts "clock root [$root_net getName]: [llength $tile_pins] tile clock pins set aside"
 
 # ----------------------------------------------------------------------------
 # Clock gate drive
@@ -145,47 +143,6 @@ foreach net [$block getNets] {
   }
 }
 puts "clock trunk: $ruled nets on clock_trunk_rule, $stubs stubs to tile pins on the default rule"
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ----------------------------------------------------------------------------
-
-# Each SRAM clock pin joins the nearest leaf net of the controller's free
-# branches, so that it is clocked with the registers that feed it.
-set leaves {}
-set pending [list $root_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match clock_trunk* [$inst getName]]} continue
-    if {[string match BUF* $master]} {
-      lappend pending [[$inst findITerm Y] getNet]
-    } elseif {[string match SDFH* $master] && [lsearch -exact $leaves $net] < 0} {
-      lappend leaves $net
-    }
-  }
-}
-
-foreach iterm $ram_pins {
-  set best ""
-  set best_distance 1e12
-  set x [pin_x $iterm]
-  set y [pin_y $iterm]
-  foreach net $leaves {
-    set driver [[$net getFirstOutput] getInst]
-    set distance [expr {abs([inst_x $driver] - $x) + abs([inst_y $driver] - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts "[[$iterm getInst] getName] clock on [$best getName], driver [format %.1f $best_distance] um away"
-}
 
 # ----------------------------------------------------------------------------
 # Balance of the controller against the tile registers

@@ -178,7 +178,7 @@ fault-reset-lane: FAULT = $(BUILD)/fault-reset
 fault-reset-lane: $(BUILD)/cells.v $(BUILD)/svr_lane.json
 	$(call need_files,$(LANE_NETLIST))
 	mkdir -p $(FAULT)
-	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --pin ENA $(LANE_NETLIST) $(FAULT)/svr_lane.v
+	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --instance theta_gate --pin ENA $(LANE_NETLIST) $(FAULT)/svr_lane.v
 	$(call expect_failure,reset-sim-lane,LANE_NETLIST=$(FAULT)/svr_lane.v LANE_WORK=$(FAULT),$(FAULT),$\
 	    reset flops behind clock gates unknown after reset)
 	@echo "PASS  the reset simulation fails on a tile whose clock gate ignores the reset"
@@ -216,7 +216,7 @@ fault-alone-lane: FAULT = $(BUILD)/fault-alone-lane
 fault-alone-lane: $(BUILD)/cells.v $(BUILD)/svr_lane.json
 	$(call need_files,$(LANE_NETLIST))
 	mkdir -p $(FAULT)
-	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --pin ENA $(LANE_NETLIST) $(FAULT)/svr_lane.v
+	$(PYTHON) $(HERE)/netlist.py tie --cell '^ICG' --instance theta_gate --pin ENA $(LANE_NETLIST) $(FAULT)/svr_lane.v
 	$(call expect_failure,reset-alone-lane,LANE_NETLIST=$(FAULT)/svr_lane.v LANE_WORK=$(FAULT),$(FAULT),$\
 	    reset flops behind clock gates unknown after the reset in traffic)
 	@echo "PASS  the tile's reset in traffic fails on a tile whose clock gate ignores the reset"
