@@ -162,7 +162,8 @@ lane-place: $(LANE_BUILD)/place.odb
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
 lane-finish: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds $(LANE_REPORTS)/final.png
-lane-views: $(LANE_BUILD)/views/$(LANE).lef $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/$(LANE)_$(corner).lib)
+lane-views: $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE).abstract.txt \
+  $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/$(LANE)_$(corner).lib)
 lane-image: $(LANE_REPORTS)/place.png
 
 $(LANE_BUILD) $(LANE_LOGS) $(LANE_REPORTS) $(LANE_BUILD)/views:
@@ -307,6 +308,10 @@ $(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def $(LANE_BUILD)/klayout.lyt flow/
 $(LANE_BUILD)/views/$(LANE).lef: $(LANE_BUILD)/final.odb flow/lane/abstract.tcl | $(LANE_BUILD)/views
 	$(call run,$(LANE_LOGS)/abstract.log,LANE_DB_IN=$< LANE_VIEW_OUT=$@ \
 	  $(LANE_RUN) $(OPENROAD) -no_splash -exit flow/lane/abstract.tcl)
+
+# Outline and pin shapes, which the sign-off compares with the released ones
+$(LANE_BUILD)/views/$(LANE).abstract.txt: $(LANE_BUILD)/views/$(LANE).lef flow/views/abstract_pins.py
+	$(PYTHON) flow/views/abstract_pins.py $< --macro $(LANE) --output $@
 
 # One corner a session. The tile's timing session leaves write_timing_model's
 # view and the derated boundary timing beside the view, which the generator

@@ -42,7 +42,8 @@ VIEWS_PIN_FILES := moosomin_svr_south.pins.csv moosomin_svr_north.pins.csv
 
 VIEWS_LANE_FILES := $(addprefix $(VIEWS_LANE)/svr_lane,.lef .gds .v _power.v .spef _ss.lib _tt.lib _ff.lib \
   _func.sdc _shift.sdc)
-VIEWS_TOP_FILES  := $(addprefix $(VIEWS_TOP)/moosomin_svr,.lef .gds .v _power.v .spef _func.sdc _shift.sdc) \
+VIEWS_TOP_FILES  := $(addprefix $(VIEWS_TOP)/moosomin_svr,.lef .abstract.txt .gds .v _power.v .spef _func.sdc \
+  _shift.sdc) \
   $(addprefix $(VIEWS_TOP)/,$(VIEWS_PIN_FILES))
 
 .PHONY: views views-lane views-top views-pins views-check views-fault
@@ -102,6 +103,10 @@ $(VIEWS_LANE)/svr_lane_shift.sdc $(VIEWS_WORK)/svr_lane_shift.slack &: $(VIEWS_L
 $(VIEWS_TOP)/moosomin_svr.lef: $(VIEWS_TOP_DIR)/final.odb flow/views/abstract.py | $(VIEWS_TOP) $(VIEWS_WORK)
 	$(call run,$(VIEWS_WORK)/moosomin_svr_abstract.log,$(VIEWS_PYROAD) flow/views/abstract.py $< $@ \
 	  --signal-top M7 --supply-layers M8 M9)
+
+# Outline and pin shapes, which the sign-off compares with the released ones
+$(VIEWS_TOP)/moosomin_svr.abstract.txt: $(VIEWS_TOP)/moosomin_svr.lef flow/views/abstract_pins.py
+	$(PYTHON) flow/views/abstract_pins.py $< --macro moosomin_svr --output $@
 
 # The block's stream already holds the tiles' layout.
 $(VIEWS_TOP)/moosomin_svr.gds: $(VIEWS_TOP_DIR)/final.gds | $(VIEWS_TOP)

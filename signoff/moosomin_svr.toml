@@ -272,3 +272,8 @@ needs   = ["build/moosomin_svr/final.gds"]
 [[rebuilt]]
 committed = "constraints/moosomin_svr_*.pins.csv"
 built     = "$views/moosomin_svr/moosomin_svr_*.pins.csv"
+
+# Outline and pin shapes of the block's abstract against release 1.1's
+[[rebuilt]]
+committed = "constraints/moosomin_svr.abstract.txt"
+built     = "$views/moosomin_svr/moosomin_svr.abstract.txt"

@@ -123,3 +123,8 @@ build   = "python3 tests/cases/checks/damage_sdc.py constraints/svr_lane_func.sd
 command = "make check-lane-clocks CHECK_CORNERS=ss CHECK_MODES=func"
 says    = "FAIL  tile insertion ss"
 needs   = ["build/svr_lane/final.v", "build/svr_lane/final.spef"]
+
+# Outline and pin shapes of the tile's abstract against release 1.1's
+[[rebuilt]]
+committed = "constraints/svr_lane.abstract.txt"
+built     = "$lane_build/views/svr_lane.abstract.txt"

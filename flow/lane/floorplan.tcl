@@ -12,8 +12,18 @@ link_design svr_lane
 # Outline
 # ----------------------------------------------------------------------------
 
-# Cell area
-# Flops are counted at the size of their scan twins, which replace them next.
+# Size
+# The outline was set at the RTL freeze from 1,921.1 um2 of cells (flops at
+# the size of their scan twins) at 58% utilization, with the die 3.5 times as
+# tall as it is wide and four rows (1.08 um) of margin around the core. Every
+# later release keeps it, so that the block's floorplan and the tile's pins
+# stay as released. The stage stops if the cells would fill more of the core
+# than the placer's density allows.
+set margin     1.08
+set die_width  31.968
+set die_height 113.400
+set core_width [expr {$die_width - 2 * $margin}]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -24,25 +34,13 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-
-# Size
-# The core holds the cells at 58% utilization, so its area is the cell area
-# over 0.58, and the taps add about one point to that. The die adds a margin m of
-# four rows (1.08 um) around the core for pin escape. With the die 3.5 times
-# as tall as it is wide, a core of width w has the height 3.5 w + 5 m, and
-# w (3.5 w + 5 m) = area gives w = (sqrt(25 m^2 + 14 area) - 5 m) / 7.
-# The die width is rounded to 0.432 um (8 sites, 12 M3 and 9 M5 tracks), and
-# the height to two rows, so that the core area stays within a row of the goal.
-set utilization 0.58
-set margin      1.08
-set core_area   [expr {$cell_area / $utilization}]
-set core_width  [expr {(sqrt(25 * $margin * $margin + 14 * $core_area) - 5 * $margin) / 7}]
-set die_width   [expr {0.432 * round(($core_width + 2 * $margin) / 0.432)}]
-set core_width  [expr {$die_width - 2 * $margin}]
-set die_height  [expr {0.54 * round(($core_area / $core_width + 2 * $margin) / 0.54)}]
-
-puts [format "cell area %.1f um2, die %.3f x %.3f um (1:%.2f), core %.3f x %.3f um" $cell_area \
-  $die_width $die_height [expr {$die_height / $die_width}] $core_width [expr {$die_height - 2 * $margin}]]
+set utilization [expr {$cell_area / ($core_width * ($die_height - 2 * $margin))}]
+puts [format "cell area %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" $cell_area \
+  $die_width $die_height $core_width [expr {$die_height - 2 * $margin}] [expr {100 * $utilization}]]
+if {$utilization > 0.65} {
+  error [format "cells fill %.1f%% of the released core, over the 65%% that global placement works at" \
+    [expr {100 * $utilization}]]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -33,6 +33,11 @@ PIN_LENGTH       = 0.5
 PIN_LAYER        = "M5"
 CORE_MARGIN      = (0.216, 0.27)
 
+# The controller region keeps the width of the RTL freeze, sized then from
+# 4,332.7 um2 of cells by the rule above, so that every release has the same
+# die and pins. The stage stops if the cells need a wider one.
+REGION_WIDTH     = 117.828
+
 build = os.environ["TOP_BUILD"]
 tech = Tech()
 design = Design(tech)
@@ -117,7 +122,10 @@ ram_footprint = sum((ram_width + 2 * RAM_HALO) * (um(ram.getMaster().getHeight()
                     for ram in [history] + captures)
 width_by_area = (controller_area / LOGIC_UTIL + ram_footprint) / tile_height
 width_by_rams = 2 * (ram_width + 2 * RAM_HALO) + LOGIC_COLUMN_MIN
-region_width = round_up(max(width_by_area, width_by_rams), site_width)
+if max(width_by_area, width_by_rams) > REGION_WIDTH:
+    raise SystemExit(f"the controller needs a region {max(width_by_area, width_by_rams):.2f} um wide, "
+                     f"over the released {REGION_WIDTH} um")
+region_width = REGION_WIDTH
 
 south = round_up(SOUTH_STRIP, row_height)
 north = round_up(NORTH_STRIP, row_height)
