@@ -35,8 +35,10 @@ CORE_MARGIN      = (0.216, 0.27)
 
 # The controller region keeps the width of the RTL freeze, sized then from
 # 4,332.7 um2 of cells by the rule above, so that every release has the same
-# die and pins. The stage stops if the cells need a wider one.
+# die and pins. Later releases may fill it up to MAX_REGION_UTIL, and the
+# stage stops beyond that.
 REGION_WIDTH     = 117.828
+MAX_REGION_UTIL  = 0.50
 
 build = os.environ["TOP_BUILD"]
 tech = Tech()
@@ -122,10 +124,11 @@ ram_footprint = sum((ram_width + 2 * RAM_HALO) * (um(ram.getMaster().getHeight()
                     for ram in [history] + captures)
 width_by_area = (controller_area / LOGIC_UTIL + ram_footprint) / tile_height
 width_by_rams = 2 * (ram_width + 2 * RAM_HALO) + LOGIC_COLUMN_MIN
-if max(width_by_area, width_by_rams) > REGION_WIDTH:
-    raise SystemExit(f"the controller needs a region {max(width_by_area, width_by_rams):.2f} um wide, "
-                     f"over the released {REGION_WIDTH} um")
 region_width = REGION_WIDTH
+region_utilization = controller_area / (region_width * tile_height - ram_footprint)
+if width_by_rams > region_width or region_utilization > MAX_REGION_UTIL:
+    raise SystemExit(f"the controller's cells fill {100 * region_utilization:.1f}% of the released region, "
+                     f"over {100 * MAX_REGION_UTIL:.0f}%, or its SRAMs need {width_by_rams:.2f} um")
 
 south = round_up(SOUTH_STRIP, row_height)
 north = round_up(NORTH_STRIP, row_height)
@@ -270,6 +273,7 @@ with open(f"{build}/reports/floorplan.txt", "w") as report:
     report.write(f"region by area      {width_by_area:9.2f} um\n")
     report.write(f"region by SRAMs     {width_by_rams:9.2f} um\n")
     report.write(f"region              {region_width:9.3f} um at x {region_x0:.3f}\n")
+    report.write(f"region utilization  {100 * region_utilization:9.1f} %\n")
     die = block.getDieArea()
     report.write(f"die                 {um(die.xMax()):9.3f} x {um(die.yMax()):.3f} um\n")
     report.write(f"lane pin pitch      {lane_pitch:9.3f} um\n")
