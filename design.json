@@ -11,6 +11,7 @@
   "rtl/svr_history.sv",
   "rtl/svr_lane.sv",
   "rtl/svr_lane_booth.sv",
+  "rtl/svr_lane_bus_slice.sv",
   "rtl/svr_lane_coef.sv",
   "rtl/svr_lane_csa.sv",
   "rtl/svr_lane_derotation.sv",

@@ -1011,9 +1011,9 @@ gate whose registers have no reset takes none.
 ==========================  ================================  =========================  ========
 Unit                        Registers                         Enable                     Reset
 ==========================  ================================  =========================  ========
-tile coefficient bus        coef_out and the multiplier copy  input differs from the     none
-                            (151 bits, 150 flops after          registers' value
-                            merging)
+tile coefficient bus, each  38 of the 152 bus bits (coef_out  the slice's input differs  none
+of 4 slices                 and the selector, which the       from its value
+                            multiplier copy shares)
 controller coefficient bus  C5's bus registers (158 bits)    input differs from the     R
                                                               registers' value
 SRAM wrapper, each of 3     the macro's clock pin             the macro's ce_in          R
@@ -1023,5 +1023,9 @@ SRAM wrapper, each of 3     held read data                    read done, the cyc
 
 A register that loads its input only when the input differs from its value
 holds the same value in every cycle as one that loads in every cycle, so
-the coefficient bus gates change nothing at any port. The controller's
+the coefficient bus gates change nothing at any port. One gate over the
+tile's whole bus put its 152 flops three buffer levels below the gate and
+made the tile's tree 19 ps longer at FF. Four gates of 38 flops each have
+one level each, which leaves the tile's insertion within 3 ps of release
+1.1's at FF, so the balance of section 9 holds without a change to the trunk. The controller's
 bus gate also opens in reset, which loads the bus's reset values.

@@ -26,41 +26,35 @@ module svr_lane_coef (
   assign hop_out    = hop - 4'd1;
   assign select_out = select && (hop != 4'd0);
 
-  // Change detect
-  // The bus holds its value through most cycles, so its registers load only
-  // when their input differs from what they hold. A load of an equal value
-  // would change nothing, so every output follows as if loaded each cycle.
-  logic [150:0] bus_next;
-  logic         selected_next;
-  logic         bus_change;
-  logic         bus_clk;
-
-  assign bus_next      = {select_out, hop_out, coef_in[145:0]};
-  assign selected_next = select && (hop == 4'd0);
-  assign bus_change    = (bus_next != coef_out) || (selected_next != selected);
-
-  // The registers have no reset, so the gate takes none.
-  svr_clock_gate bus_gate (
-      .clk         (clk_core),
-      .enable      (bus_change),
-      .reset       (1'b0),
-      .test_enable (scan_en),
-      .gated_clk   (bus_clk)
-  );
-
   // Bus register towards the outer neighbour
-  always_ff @(posedge bus_clk) begin
-    coef_out <= bus_next;
+  // The bus holds its value through most cycles, so each of four slices
+  // loads only when its input changes. Four gates keep each gated tree as
+  // shallow as the free registers', so the gates add no insertion delay.
+  logic [151:0] bus_next;
+  logic [151:0] bus_held;
+
+  assign bus_next = {select && (hop == 4'd0), select_out, hop_out, coef_in[145:0]};
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    svr_lane_bus_slice #(
+        .WIDTH (38)
+    ) bus (
+        .clk_core (clk_core),
+        .scan_en  (scan_en),
+        .next     (bus_next[38 * slice +: 38]),
+        .held     (bus_held[38 * slice +: 38])
+    );
   end
+
+  assign coef_out = bus_held[150:0];
+  assign selected = bus_held[151];
 
   // Multiplier copy
-  always_ff @(posedge bus_clk) begin
-    matrix       <= coef_in[107:0];
-    reciprocal   <= coef_in[119:108];
-    phase_gain   <= coef_in[142:140];
-    phase_enable <= coef_in[143];
-    quadrant     <= coef_in[145:144];
-    selected     <= selected_next;
-  end
+  // The copy would load the same bits as the bus register, so it is that register.
+  assign matrix       = bus_held[107:0];
+  assign reciprocal   = bus_held[119:108];
+  assign phase_gain   = bus_held[142:140];
+  assign phase_enable = bus_held[143];
+  assign quadrant     = bus_held[145:144];
 
 endmodule
