@@ -524,9 +524,8 @@ Each wrapper gates its macro's clock with the macro's enable (ce_in), so
 the macro sees an edge only in a cycle that reads or writes it. The macro
 samples the same enable, so it acts on exactly the edges it did ungated.
 The core reset and scan_en open the gate, as for every gate of section 7.3.
-The held read data is loaded through a second gate, enabled in the cycle
-after a read, when the macro drives its data. That register is outside
-every reset, so its gate takes no reset (section 7.3).
+The gate takes its clock from the controller's register leaf nearest the
+macro (section 9).
 
 6.5 Register bridge
 -------------------
@@ -807,8 +806,9 @@ no double width on M4 to M7. Each tile clock pin has a last trunk buffer of
 its own directly above it, and the short stub from that buffer down to the
 pin keeps the default rule, so that the tiles' north pin access is not
 crowded. The controller's own tree drives its flops
-and the SRAM clock pins, and delay buffers bring it to the arrival at the
-tile pins plus the tile's own insertion delay.
+and, from the leaf nearest each SRAM, the SRAM's clock gate (section 6.4),
+and delay buffers bring it to the arrival at the tile pins plus the tile's
+own insertion delay.
 
 The two trees are balanced at FF. The tiles' south and side inputs are
 closed for hold against the controller's mean clock arrival, and hold binds
@@ -1014,11 +1014,7 @@ Unit                        Registers                         Enable            
 tile coefficient bus, each  38 of the 152 bus bits (coef_out  the slice's input differs  none
 of 4 slices                 and the selector, which the       from its value
                             multiplier copy shares)
-controller coefficient bus  C5's bus registers (158 bits)    input differs from the     R
-                                                              registers' value
 SRAM wrapper, each of 3     the macro's clock pin             the macro's ce_in          R
-SRAM wrapper, each of 3     held read data                    read done, the cycle       none
-                                                              after a read
 ==========================  ================================  =========================  ========
 
 A register that loads its input only when the input differs from its value
@@ -1027,5 +1023,13 @@ the coefficient bus gates change nothing at any port. One gate over the
 tile's whole bus put its 152 flops three buffer levels below the gate and
 made the tile's tree 19 ps longer at FF. Four gates of 38 flops each have
 one level each, which leaves the tile's insertion within 3 ps of release
-1.1's at FF, so the balance of section 9 holds without a change to the trunk. The controller's
-bus gate also opens in reset, which loads the bus's reset values.
+1.1's at FF, so the balance of section 9 holds without a change to the
+trunk.
+
+The controller's coefficient bus (158 flops) and the SRAM wrappers' held
+read data (256 flops) hold their values through most cycles too, and were
+gated in the same way in a trial. Each gate then drove its registers
+through a deeper branch, and with the SRAM gates on the tree builder's own
+macro tree the controller's registers came out 62 ps apart at SS, which
+took the block's skew to 108.3 ps at the tree stage against its 100 ps
+limit. Those gates are not in this release.

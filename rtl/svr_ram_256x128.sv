@@ -15,7 +15,6 @@ module svr_ram_256x128 (
 
   logic [127:0]   macro_data;
   logic           macro_clk;
-  logic           hold_clk;
   logic           read_done;
   logic [127:0]   held_data;
 
@@ -43,18 +42,10 @@ module svr_ram_256x128 (
     read_done <= ce_in & !we_in;
   end
 
-  // The held data is outside every reset, so its gate takes no reset. A
-  // reset that opened it would load the macro's output over the last read.
-  svr_clock_gate hold_gate (
-      .clk         (clk),
-      .enable      (read_done),
-      .reset       (1'b0),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    held_data <= macro_data;
+  always_ff @(posedge clk) begin
+    if (read_done) begin
+      held_data <= macro_data;
+    end
   end
 
   // The macro drives its data only in the cycle after a read.

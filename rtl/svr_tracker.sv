@@ -283,47 +283,33 @@ module svr_tracker (
   // C5 coefficient output register
   // ==========================================================================
 
-  logic [2:0]   bus_gain;
-  logic         bus_phase_enable;
-  logic [6:0]   bus_select_west;
-  logic [6:0]   bus_select_east;
-  logic [107:0] matrix_next;
-  logic [157:0] bus_next;
-  logic [157:0] bus_value;
-  logic         bus_change;
-  logic         bus_clk;
-
-  // sat_12(round(M / 2^12))
-  for (genvar entry = 0; entry < 9; entry++) begin : g_output
-    logic signed [12:0] rounded;
-
-    assign rounded = 13'((25'(state[entry]) + 25'sd2048) >>> 12);
-    assign matrix_next[12 * entry +: 12] = (rounded > 13'sd2047) ? 12'sd2047 : rounded[11:0];
-  end
-
-  // Change detect
-  // The bus holds its value through most cycles, so its registers load only
-  // when their input differs from what they hold, or in reset.
-  assign bus_next   = {select_east, hop_east, quadrant_east, select_west, hop_west, quadrant_west, phase_enable,
-                       phase_gain, mean_qm, mean_pm, reciprocal, matrix_next};
-  assign bus_value  = {bus_select_east, bus_select_west, bus_phase_enable, bus_gain, bus_qm, bus_pm,
-                       bus_reciprocal, bus_matrix};
-  assign bus_change = bus_next != bus_value;
-
-  svr_clock_gate bus_gate (
-      .clk         (clk),
-      .enable      (bus_change),
-      .reset       (reset),
-      .test_enable (scan_en),
-      .gated_clk   (bus_clk)
-  );
+  logic [2:0] bus_gain;
+  logic       bus_phase_enable;
+  logic [6:0] bus_select_west;
+  logic [6:0] bus_select_east;
 
   // R clears the bus to the values that it loads from the reset state.
-  always_ff @(posedge bus_clk) begin
-    if (reset) begin
-      for (int entry = 0; entry < 9; entry++) begin
-        bus_matrix[12 * entry +: 12] <= (entry % 4 == 0) ? 12'd1024 : 12'd0;
+  for (genvar entry = 0; entry < 9; entry++) begin : g_output
+    localparam logic [11:0] UNIT = (entry % 4 == 0) ? 12'd1024 : 12'd0;
+
+    logic signed [12:0] rounded;
+
+    // sat_12(round(M / 2^12))
+    assign rounded = 13'((25'(state[entry]) + 25'sd2048) >>> 12);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bus_matrix[12 * entry +: 12] <= UNIT;
+      end else if (rounded > 13'sd2047) begin
+        bus_matrix[12 * entry +: 12] <= 12'sd2047;
+      end else begin
+        bus_matrix[12 * entry +: 12] <= rounded[11:0];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       bus_reciprocal   <= 12'd256;
       bus_pm           <= '0;
       bus_qm           <= '0;
@@ -332,7 +318,6 @@ module svr_tracker (
       bus_select_west  <= '0;
       bus_select_east  <= '0;
     end else begin
-      bus_matrix       <= matrix_next;
       bus_reciprocal   <= reciprocal;
       bus_pm           <= mean_pm;
       bus_qm           <= mean_qm;

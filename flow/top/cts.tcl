@@ -25,20 +25,29 @@ $root_net setSigType CLOCK
 # the trunk's drive strength.
 $port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
-# Tiles leave the root net while the controller's tree is built, since the
-# tree builder would put all sixteen on one macro tree. The SRAMs' clock pins
-# sit behind their wrappers' clock gates, which the tree builder clocks with
-# the registers.
+# Tiles and the SRAMs' clock gates leave the root net while the controller's
+# tree is built, since the tree builder would put all nineteen on one macro
+# tree. Each SRAM gate drives its macro's clock pin alone.
 set tile_pins {}
+set ram_pins {}
 foreach iterm [$root_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "svr_lane"} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq "svr_lane"} {
     lappend tile_pins $iterm
+  } elseif {[string match ICG* $master]} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[string match fakeram* [[[$load getInst] getMaster] getName]]} {
+        lappend ram_pins $iterm
+        break
+      }
+    }
   }
 }
-foreach iterm $tile_pins {
+foreach iterm [concat $tile_pins $ram_pins] {
   $iterm disconnect
 }
-puts "clock root [$root_net getName]: [llength $tile_pins] tile clock pins set aside"
+puts "clock root [$root_net getName]: [llength $tile_pins] tile clock pins and [llength $ram_pins] SRAM clock gates set aside"
 
 # ----------------------------------------------------------------------------
 # Clock gate drive
@@ -143,6 +152,50 @@ foreach net [$block getNets] {
   }
 }
 puts "clock trunk: $ruled nets on clock_trunk_rule, $stubs stubs to tile pins on the default rule"
+
+# ----------------------------------------------------------------------------
+# SRAM clock gates on the register tree
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock gate joins the nearest leaf net of the controller's free
+# branches, so that its macro is clocked with the registers that feed it,
+# one gate later. With the gates on the tree builder's macro tree instead,
+# the controller's registers came out 62 ps apart at SS against 53 ps, and
+# the block's skew at the tree stage 108.3 ps against its 100 ps limit.
+set leaves {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clock_trunk* [$inst getName]]} continue
+    if {[string match BUF* $master]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match SDFH* $master] && [lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
+    }
+  }
+}
+
+foreach iterm $ram_pins {
+  set best ""
+  set best_distance 1e12
+  set x [pin_x $iterm]
+  set y [pin_y $iterm]
+  foreach net $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    set distance [expr {abs([inst_x $driver] - $x) + abs([inst_y $driver] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName] clock on [$best getName], driver [format %.1f $best_distance] um away"
+}
 
 # ----------------------------------------------------------------------------
 # Balance of the controller against the tile registers
