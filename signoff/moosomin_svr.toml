@@ -17,6 +17,21 @@ synth = "$top_build/synth.v"
 odb   = "$top_build/final.odb"
 gds   = "$top_build/final.gds"
 
+# Register read with a core reset between the core-side acknowledge and reg_ack
+[[extra_bench]]
+top      = "svr_read_reset_tb"
+files    = ["tb/svr_tb_pkg.sv", "tb/svr_read_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
+# Model comparison over the DEC_EN write windows of the cases, by a wrapper
+# around the testbench, since the design check rejects a bind in the bench.
+# Here the two cases that hold both kinds of window; make -C tests/ctrl
+# flag_check runs all eight.
+[[extra_bench]]
+top      = "svr_tb_flag_check"
+files    = ["tb/svr_tb_pkg.sv", "tb/svr_tb.sv", "tb/svr_tb_flag_check.sv"]
+plusargs = ["+case=smoke +cycles=2000", "+case=reset_mid +cycles=8000"]
+
 # Modes
 [[mode]]
 name = "func"

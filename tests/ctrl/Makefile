@@ -10,9 +10,9 @@ MODELS    := $(wildcard $(ROOT)/tb/models/*.sv)
 
 CTRL_TESTS := registers status core_reset reg_reset capture history
 
-.PHONY: all tracker ctrl engines arith vectors
+.PHONY: all tracker ctrl engines arith read_reset flag_check vectors
 
-all: tracker ctrl engines arith
+all: tracker ctrl engines arith read_reset flag_check
 
 # ----------------------------------------------------------------------------
 # Builds
@@ -21,6 +21,17 @@ all: tracker ctrl engines arith
 $(BUILD)/%/tb: %.sv $(RTL) $(MODELS)
 	mkdir -p $(BUILD)/$*
 	$(VERILATOR) --top-module $* -Mdir $(BUILD)/$* -o tb $(RTL) $(MODELS) $<
+
+# Benches of the top beside the locked testbench, which live in tb/
+$(BUILD)/svr_read_reset_tb/tb: $(ROOT)/tb/svr_tb_pkg.sv $(ROOT)/tb/svr_read_reset_tb.sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)/svr_read_reset_tb
+	$(VERILATOR) --top-module svr_read_reset_tb -Mdir $(BUILD)/svr_read_reset_tb -o tb $(RTL) $(MODELS) \
+	  $(ROOT)/tb/svr_tb_pkg.sv $(ROOT)/tb/svr_read_reset_tb.sv
+
+$(BUILD)/svr_tb_flag_check/tb: $(ROOT)/tb/svr_tb_pkg.sv $(ROOT)/tb/svr_tb.sv $(ROOT)/tb/svr_tb_flag_check.sv $(RTL) $(MODELS)
+	mkdir -p $(BUILD)/svr_tb_flag_check
+	$(VERILATOR) --top-module svr_tb_flag_check -Mdir $(BUILD)/svr_tb_flag_check -o tb $(RTL) $(MODELS) \
+	  $(ROOT)/tb/svr_tb_pkg.sv $(ROOT)/tb/svr_tb.sv $(ROOT)/tb/svr_tb_flag_check.sv
 
 # ----------------------------------------------------------------------------
 # Runs, each ending in PASS
@@ -44,6 +55,22 @@ engines: $(BUILD)/engines_tb/tb
 arith: $(BUILD)/arith_tb/tb
 	cd $(ROOT) && $< | tee $(BUILD)/arith.log | tail -3
 	grep -qx PASS $(BUILD)/arith.log
+
+read_reset: $(BUILD)/svr_read_reset_tb/tb
+	cd $(ROOT) && $< +seed=1 | tee $(BUILD)/read_reset.log | tail -3
+	grep -qx "BENCH PASS" $(BUILD)/read_reset.log
+
+# Every case of the locked testbench, with its DEC_EN write windows compared
+FLAG_CASES := workload:10000 smoke:2000 track_axes:8000 track_oblique:6000 weak_carrier:6000 gaps:10000 \
+  reset_mid:8000 saturation:6000
+
+flag_check: $(BUILD)/svr_tb_flag_check/tb
+	for item in $(FLAG_CASES); do \
+	  name=$${item%%:*}; \
+	  (cd $(ROOT) && $< +case=$$name +cycles=$${item##*:} > $(BUILD)/flag_check_$$name.log); \
+	  grep -E "^(SUMMARY|BENCH)" $(BUILD)/flag_check_$$name.log; \
+	  grep -qx "BENCH PASS" $(BUILD)/flag_check_$$name.log || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Generated cases
