@@ -34,6 +34,13 @@ E1     ECO on T10    whole-die check +23.6     0          −11.5      n/a      
 B7     svr_lane      GDS, sign-off   +7.9      0          +7.3       0         0            2,128.7      ``moosomin_svr/make_signoff_t11.rst``
 T11    moosomin_svr  GDS, sign-off   +24.0     0          +4.6       0         0 (router)   4,991.1      ``moosomin_svr/make_signoff_t11.rst``
 E2     ECO on T11    GDS, sign-off   +23.6     0          +2.0       none      0 (router)   4,992.4      ``moosomin_svr/eco1_e2.rst``
+P1     svr_lane      clock tree      −2.9      −6.8       +9.7       n/a       n/a          2,130.6      ``moosomin_svr/power_trials_r12.rst``
+P2     svr_lane      global route    −13.7     n/a        −19.7      0         n/a          2,123.8      ``moosomin_svr/power_trials_r12.rst``
+P3     svr_lane      GDS             +6.9      0          +6.8       0         0            2,145.5      ``moosomin_svr/power_trials_r12.rst``
+P4     svr_lane      global route    −16.3     −1,105     +10.2      0         n/a          2,128.7      ``moosomin_svr/power_trials_r12.rst``
+P5     svr_lane      GDS             +7.3      0          +7.9       0         0            2,145.5      ``moosomin_svr/power_trials_r12.rst``
+C1     moosomin_svr  clock tree      +10.5     0          +10.0      n/a       n/a          4,914.9      ``moosomin_svr/power_trials_r12.rst``
+C3     moosomin_svr  clock tree      +5.4      0          +10.0      n/a       n/a          4,923.3      ``moosomin_svr/power_trials_r12.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -66,7 +73,11 @@ byte B6's and T10's. E1's timing is that of its scripts before the fix of
 its scan hop, and its DRC count is the new marker between two nets; E2's
 timing is the stage's own report after extraction, its overflow that of
 the incremental global route, which reported none, and its DRC count the
-window router's. The areas are standard-cell
+window router's. P1 to P5 and C1 to C3 are the
+power trials of release 1.2 on the tile and the block, with the flow's own
+reports: P3's timing is the finish stage's after extraction, P2's and P4's
+that of global route, and the others' that of the tree stage; C2 built the
+same tree as C1 and is left out. The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
 on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.

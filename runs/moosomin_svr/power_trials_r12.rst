@@ -1,0 +1,177 @@
+=================================================================
+Power trials for release 1.2
+=================================================================
+
+The trials below judged each power measure of release 1.2 on a tile run to
+GDS or a block run to the tree stage, before a full run. The tile's power
+is the sign-off command's own power check (``signoff run
+signoff/svr_lane.toml --only power``) on the trial's final database, which
+runs the top testbench's sustained workload on the trial tile's netlist at
+TT with its extracted parasitics, or the replay of ``flow/power/power.mk
+power-trial`` on a tree-stage database with estimated parasitics. Release
+1.1's figures are those of tile run B7 and block run T11
+(``power_r11.rst``). Every trial ran in a clone of its own, four threads to
+a run, with the tile views of release 1.1 at the block.
+
+1 Tile
+======
+
+The tile draws 7.74 mW on release 1.1, 0.24 mW of it in the coefficient
+bus (152 flops whose clock pins draw almost all of it, while some bit of
+the bus changes in 58% of cycles). The tile trials are listed below.
+
+=====  ==========================================  ===========================================================
+Trial  Change against release 1.1                  Result
+=====  ==========================================  ===========================================================
+P1     one clock gate over the whole bus,          tree stage: insertion 250.8/144.1 ps at SS/FF against
+       loaded when its input differs               225.0/125.0, skew 34.9 ps at SS; stopped
+P2     P1, placement without the timing-driven     tree stage: 592 fewer cells, setup -10.2 ps at SS against
+       buffers, the resizer's power recovery at    -2.9 (P1); global route: setup -13.7 ps after the
+       global route                                recovery; stopped
+P3     four gates of 38 bits over the bus          tree stage: 230.6/127.8 ps, skew 19.2 ps at SS; final:
+                                                   setup +6.9 ps at SS, hold +6.8 ps at FF, 0 router markers,
+                                                   SLVT 27.2%; sign-off power 7.560 mW
+P4     P3 with the resizer's power recovery at     global route: setup TNS from -72.4 to -1,105 ps (WNS
+       global route                                -16.3 ps either way), 978 cells resized; stopped
+P5     P3 with threshold-voltage recovery on the   1,098 cells to RVT and 110 from SLVT to LVT, 7,383 swaps
+       routed tile (``flow/lane/recover.tcl``)     refused; final: setup +7.3 ps at SS, hold +7.9 ps at FF,
+                                                   SLVT 23.8%; sign-off power 7.510 mW
+=====  ==========================================  ===========================================================
+
+One gate over 152 flops put them three buffer levels below the gate, and
+the tree builder brought every other branch to that depth, so the tile's
+tree grew 19 ps at FF. The block balances its trees at FF (Design
+Specification, section 9), so that growth would have reached the tiles'
+south inputs as hold margin (review P1). Four gates of 38 flops each have
+one level below them, and the tree stays within 3 ps of release 1.1's.
+
+The sign-off power check on P3 reads:
+
+.. code-block:: text
+
+    PASS  power        3 of 3 items passed, 332 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    figures: power_mw=7.5598
+
+By the check's figures P3 draws 4.429 mW of internal power against 4.612,
+the same 3.074 mW of switching power, 1.582 mW in its sequential cells
+against 1.739 and 0.792 mW in its clock tree against 0.852, so the saving
+of 0.178 mW (2.3%) is the bus flops' clock pins and the leaves that drove
+them. The replay of lanes 0 and 7 on P3's tree-stage database gives 0.195
+and 0.179 mW less than on B7's (``power_r11.rst``, section 6), so the
+inner lane gains as lane 0 does.
+
+P2's placement kept none of the timing-driven placer's buffers, and the
+repair after it did not make up the timing. The resizer's power recovery
+(P2 and P4) keeps the worst slack but not the total, and on the tile's
+side-input paths it turned 309 failing endpoints into several hundred. P5
+swaps logic cells from SLVT and LVT to RVT, the same cell in the same
+footprint, so no cell or wire moves, and keeps a swap only when the setup
+slack through the cell stays above 10 ps and the tile's worst slack does
+not fall. The kit's Liberty gives an SLVT NAND2x1 about 11% more internal
+energy per transition than its RVT twin (0.330 against 0.295 at the first
+table entry), but at SS the RVT cell is also much slower. A first version
+kept every swap whose own slack stayed over the margin, which took 3,052
+cells to RVT and left the worst slack 0.5 to 1.3 ps lower than at the start
+(a longer setup time at the endpoint, from a changed slew), so the stage
+stopped. A probe swapped single SLVT inverters: one INVx2 lost 27 ps through
+itself and moved the tile's worst path from +6.9 ps to -301 ps. With the
+worst slack checked after each swap, 1,208 swaps are kept, and the check on
+P5 reads:
+
+.. code-block:: text
+
+    recovery: 5221 candidates, 1098 to RVT, 110 from SLVT to LVT, 7383 swaps not kept
+    recovery: setup 9.0 to 9.4 ps, hold 6.1 to 7.8 ps
+    figures: power_mw=7.5095
+
+The stage takes about 14 minutes on four threads. A version that read the
+worst slack after every hundred swaps and retried a failing hundred one by
+one ran longer and was stopped.
+
+2 Block
+=======
+
+The SRAMs' own Liberty power on release 1.1 is 8.46 mW, almost all of it
+clock-pin energy on every edge, while the workload writes the history RAM
+once in 1,024 cycles and never uses the capture RAMs. Each wrapper now gates
+its macro's clock with the macro's enable. The block trials ran the block
+from synthesis to the tree stage.
+
+=====  ==========================================  ===========================================================
+Trial  Change against release 1.1                  Result at the tree stage
+=====  ==========================================  ===========================================================
+C1     SRAM clock gates; gates on the held read    block skew 108.3 ps at SS (release 1.1: 80.6), controller
+       data of each SRAM wrapper (256 flops) and   registers 447.4 to 509.3 ps at SS (release 1.1: 426.4 to
+       on the controller's coefficient bus (158    479.5), seven balance buffers against six
+       flops); all gates on the tree builder's
+       macro tree
+C2     C1 with ``-balance_levels``                 the option is obsolete in this OpenROAD (CTS-0132), same
+                                                   tree
+C3     SRAM clock gates only, each clocked from    block skew 83.7 ps at SS, controller registers 436.3 to
+       the register leaf nearest its macro         484.5 ps, six balance buffers, setup +5.4 ps at SS, hold
+                                                   +10.0 ps at FF
+=====  ==========================================  ===========================================================
+
+In C1 the tree to the 37 clock gates came out with two and three buffers to
+different gates, and the tree builder's delay buffers made up the
+difference unevenly. The controller's tree also came out 8.4 ps faster at
+FF before the balance, so the balance added one more BUFx4 at the head of
+the controller (about 26 ps at SS against 14 ps at FF), which moved its
+latest registers 30 ps later at SS. C3 sets the SRAM gates aside while the
+tree is built, as release 1.1 did with the SRAM clock pins, and joins each
+to the nearest register leaf afterwards, so the tree builder sees the same
+gates as in release 1.1. The gates of the held read data and of the
+coefficient bus are left out of release 1.2 (Design Specification, section
+13.2). Their saving would have been about 0.5 mW.
+
+3 Block estimate
+================
+
+The block's power is not measured yet. With sixteen tiles at P5's figure,
+release 1.1's controller (12.63 mW), the SRAMs' 12 mW as counted and their
+leakage (0.39 mW) in place of the 8.46 mW of Liberty power, the block comes
+to about 145.2 mW, against the goal of 141.2 mW. The SRAMs' clock-pin energy
+that remains, on the history RAM's one write in 1,024 cycles and the few
+register reads, is left out of that estimate.
+
+4 Outlines
+==========
+
+Both levels sized their outlines from the cell area, which the clock gates
+changed: P1's tile came out 32.400 um wide against 31.968 um. The tile's
+floorplan now keeps release 1.1's die (31.968 x 113.400 um, 58.9% of its
+core filled by P3's cells) and the block's keeps release 1.1's controller
+region (117.828 um, 45.4% filled in C3), and each stage stops if the cells
+no longer fit. The block's die is 701.352 x 125.550 um in C3, as in release
+1.1. The views write each abstract's outline and pin shapes
+(``flow/views/abstract_pins.py``), and both sign-off configurations compare
+them with the tables written from release 1.1's LEFs.
+
+5 Gate-level runs side by side
+==============================
+
+In a second clean ``make signoff`` of release 1.1 the ECO block's gate
+step failed in netlist.py with a JSONDecodeError, because two gate-level
+makes started by one ``--jobs=3`` call each wrote the block's RTL table and
+one read it while the other was writing it. The fault targets now list the
+shared inputs, so the calling make builds them once before the runs start
+their own makes. Run at a4be2ef on release 1.1's ECO netlist (E2) with
+release 1.1's tile netlist:
+
+.. code-block:: text
+
+    make -C tests/gate --jobs=3 reset-alone-core fault-dec-en
+    GATE SIM PASS
+    reset_alone_core: 149 s
+    PASS  the core reset alone fails on a block whose DEC_EN flop ignores the reset
+
+The table was written once (one Yosys call in the log, none in the fault
+run's own make), and both runs went side by side.
+
+6 Not run
+=========
+
+No block trial went past the tree stage, and no block power was measured
+with the new gates. The tile trials used release 1.1's tile views at the
+block. The sign-off power check of the tile ran on P3 only.

@@ -22,15 +22,58 @@ scan, power and the hand-off views.
 
 ## Status
 
-Release 1.1 is commit 119b979, and the commits after it add records and
-documents only. It adds the decision enable DEC_EN (CONTROL
+The signed-off release is 1.1 (commit 119b979). Release 1.2, the same
+function, outlines, pins and limits at 10% less power (141.2 mW on the
+sustained workload against 156.9 mW), is in progress, and no `make
+signoff` of it has run yet. The head carries release 1.1's decision enable
+in its sources, so the main flow builds it and the ECO stage of release
+1.1 is gone from the head (it stays at 119b979). The testbench and its case
+data are locked at release 1.1's version, and the model writes the locked
+case files again unchanged (`make test-model`).
+
+### Release 1.2, in progress
+
+The power of release 1.1 was measured first, by class at both levels and
+by unit for lane 0 and the inner lane 7 (`runs/moosomin_svr/power_r11.rst`).
+The tile draws 7.74 mW, counted sixteen times, the SRAMs' own clock-pin
+energy on idle edges 8.1 mW, and the controller 12.6 mW. The measures
+landed so far, and what each gave in its trial
+(`runs/moosomin_svr/power_trials_r12.rst`), are listed below.
+
+| Measure | Trial | Result |
+|---|---|---|
+| SRAM clock gated by each macro's enable, the gate clocked from the nearest register leaf | C3, block to the tree stage | SRAM clock-pin edges only in cycles that use a macro (8.1 mW of idle-edge energy on release 1.1); block skew at the tree stage 83.7 ps (release 1.1: 80.6) |
+| tile coefficient bus in four gated slices | P3, tile to GDS | tile 7.560 mW by the sign-off's power check (release 1.1: 7.738), setup +6.9 ps at SS and hold +6.8 ps at FF in the flow's final timing, tile tree 230.6/127.8 ps at SS/FF at the tree stage (release 1.1: 225.0/125.0) |
+| threshold-voltage recovery on the routed tile (`make lane-recover`) | P5, on P3's route | tile 7.510 mW; 1,098 cells to RVT and 110 from SLVT to LVT, setup at the stage 9.0 to 9.4 ps, hold 6.1 to 7.8 ps, SLVT share 27.2 to 23.8% |
+
+With these the block comes to about 145.2 mW by estimate (sixteen tiles
+at P5's 7.510 mW, release 1.1's controller at 12.63 mW, the SRAMs' 12 mW as
+counted and about 0.4 mW of their leakage), so the 141.2 mW goal is not met
+yet, and both levels' power goals stand open in `signoff/pending`. Measures that were tried
+and not kept: a gate over the controller's coefficient bus and the SRAM
+wrappers' held read data (the block's skew at the tree stage rose to
+108.3 ps), one gate over the tile's whole bus (tile tree 19 ps longer at
+FF), placement without the timing-driven buffers (setup at the tree stage
+-10.2 ps against -2.9), and the resizer's own power recovery at global route
+(setup TNS from -72 to -1,105 ps). Most threshold-voltage swaps are
+refused by the recovery stage's own check, because an RVT cell is much
+slower than its SLVT twin at SS, so the stage finds 0.05 mW a tile where
+the kit's internal energies promised about three times that.
+
+Release 1.2 is built from the sources as they stand:
+
+    make signoff
+
+### Release 1.1, signed off
+
+Release 1.1 is commit 119b979. It added the decision enable DEC_EN (CONTROL
 bit 3) as an ECO on release 1.0's routed block: a script on the final
-database adds ten cells in the fill, routes 57 nets again in windows with
-every other wire kept, and checks the router's DRC of the whole die against
+database added ten cells in the fill, routed 57 nets again in windows with
+every other wire kept, and checked the router's DRC of the whole die against
 the start (Design Specification, section 12). Release 1.0 (commit eb53cf9,
-RTL frozen at 68a3a88) stays buildable as it was: its RTL, bench, model and
-scripts are unchanged, and the ECO's RTL, model and bench changes are the
-patches in `eco/`.
+RTL frozen at 68a3a88) stayed buildable as it was: its RTL, bench, model and
+scripts were unchanged, and the ECO's RTL, model and bench changes were the
+patches in `eco/` of that commit.
 
 The figures come from one `make signoff` in a fresh clone with an empty
 build folder: runs B7 (tile), T11 (release 1.0's block) and E2 (the ECO
@@ -107,27 +150,37 @@ tile's figures equal B6's, and release 1.0's block (T11) gave T10's.
 | tile input transition | at most 320 ps at every tile input (the kit's limit, carried by the views) | 196.8 ps at SS, no slew, load or fanout violation | T9 routed, before its ECO (E2 passes the sign-off's electrical group, 13 of 13) |
 
 RTL freeze: release 1.0's RTL is frozen at commit 68a3a88, and release
-1.1 changes it only through the patches of `eco/`. After the freeze, an RTL
-change needs a reason from a report, a review or a failing test. The tile's
+1.1 changed it only through the patches of `eco/`. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test; the
+changes of release 1.2 take theirs from the power report of release 1.1
+and are written in the Design Specification, section 13. The tile's
 die-area goal of 3,990 um², from 2,128.7 um² of cells at 58 % utilization,
 stands in the locked tile limits, and the tile's die of 3,625.2 um² meets
 it.
 
-Open items (nothing is left in `signoff/pending`):
+Open items of release 1.1:
 
 - `make signoff` exited 1 on the run of record although all 15 steps
   passed, because of its tally (see above); it was not run again after the
-  fix of 119b979.
+  fix of 119b979. A second clean run of 119b979's sources (at ea8866b)
+  failed its so-eco1-gate step on a race between two gate-level makes, so
+  the run of record did not pass that step again (see Rebuilding releases
+  1.0 and 1.1 below).
 - The hold ECO of release 1.0 listed nine new markers of the router's DRC,
   and the ECO of release 1.1 four, each on one net. None is in the layout:
   each lies on a tile line of the router's check with the metal meeting
   the kit's rules there (`runs/moosomin_svr/eco1_markers_t10.rst`,
   `runs/moosomin_svr/eco1_e2.rst`), and the sign-off's routing check,
   which leaves out such false markers, found none. The sign-off DRC runs
-  its deck on 185 of the die's 923 windows, and whether a window held the
-  ECO's cells was not read.
+  its deck on 185 of the die's 923 windows. In the second clean run of
+  release 1.1 those windows covered every one of the ECO's ten cells, at
+  least eight windows a cell, by the M1 extent of each window's clip.
+  Release 1.2 has no ECO cells; its DEC_EN register is placed by the flow.
 - Hold at FF on the ECO's new scan hop is +2.0 ps at sign-off, the block's
-  thinnest margin.
+  thinnest margin. In release 1.2 the DEC_EN register goes through the
+  normal placement, scan stitching and hold repair, so its hop is repaired
+  to the flow's 10 ps margin like every other; its figure comes with the
+  first `make signoff` of release 1.2.
 - At SS the controller captures the inner tiles' sum_out about 121 ps after
   their launch, since the trees are balanced at FF; 135 hold buffers of
   release 1.0's hold ECO carry these paths, and the flat hold slack there
@@ -165,18 +218,18 @@ Open items (nothing is left in `signoff/pending`):
 - The block's check after global placement leaves out the missing input
   delays of check_setup, since the asynchronous resets are bounded by
   set_max_delay only.
-- In the ECO block's model-compared cases, the 21 output lines from each
-  DEC_EN write at bring-up (and two more windows in `reset_mid`) are not
-  compared with the model, dec_data included; the flags there are checked
-  against DEC_EN by the bench's own rule only.
-- None of the drawn mutants of the ECO block's bench falls in the DEC_EN
+- The 21 output lines from each DEC_EN write at bring-up (and two more
+  windows in `reset_mid`), which the locked testbench leaves uncompared,
+  are compared with the model by `tb/svr_tb_flag_check.sv` in `make test`.
+  It runs as an extra bench of the block's sign-off configuration, which
+  the release run does not count, and there with the smoke and reset_mid
+  cases only. A DEC_EN that takes effect one cycle early at bring-up fits
+  the flags there, and only the exact count from the request's clk_reg
+  edge (and reset_mid's windows) catches it.
+- None of the drawn mutants of release 1.1's block falls in the DEC_EN
   logic. Four mutants of it made by hand (each flag gate removed, DEC_EN
   reset to 1, bit 3 left out of the read-back) were each caught by three
   or more runs, in a scratch copy that is not part of the project.
-- The ECO's whole-die router check reports false markers at its 3.99 um
-  tiles' edges (351 on release 1.0's block, every one within 36 nm of a tile
-  line), so the stage compares marker for marker against the start and a
-  false marker that the ECO's wires move would stop it.
 
 ## Running
 
@@ -185,10 +238,9 @@ The test command, which CI runs:
     make test
 
 It runs the model tests (pytest), the unit benches of the tile and the
-controller, the loop-latency bench, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, `signoff run --only
-lock,design,bench` on the ECO block's configuration after `make
-eco1-sources` has patched its sources, and the flow. The tile
+controller with the two checks beside the locked testbench
+(`tests/ctrl/README.rst`), the loop-latency bench, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, and the flow. The tile
 is taken through global placement, which stops on an unconstrained
 endpoint, a constraint name that matches nothing, an illegal macro or a
 supply pin off its net, and then through placement for the views that the
@@ -204,7 +256,7 @@ runs shared at the time; on release 1.0 it took 13 min 22 s alone.
 The implementation stages are make targets: `make help` lists them. Each stage
 saves a database under `build/` and runs again only when the content of its
 inputs changes. `make signoff` rebuilds every level from a clean checkout to
-GDS, ECO included, runs the sign-off command at each level with `--record`,
+GDS, runs the sign-off command at each level with `--record`,
 and then the project's own checks. The block's synthesis runs beside the
 tile's stages, the tile's sign-off beside the block's back end, and the
 block's sign-off beside the checks and the gate-level simulations; each
@@ -220,7 +272,7 @@ and the spread at the tile clock pins, the transition at every clock-tree
 pin, the SLVT share per level, the tile utilization and channels, and an
 n-well to tap check of the block's GDS (`make checks`), the four-state
 reset and scan shift simulations of the final netlists with each reset
-alone (`make -C tests/gate all`), the mutant equivalence proofs (`make -C
+alone and the planted DEC_EN fault (`make -C tests/gate all fault-dec-en`), the mutant equivalence proofs (`make -C
 formal all fault`) and the loop-latency bench. It takes several hours and
 runs outside CI: 3 h 31 min for B6 and T10 on this machine's 15 cores. The
 run of release 1.1 took 3 h 1 min for both levels' stages up to the
@@ -235,27 +287,34 @@ and read back with `make views-check` (both part of `make signoff`), into
     signoff run signoff/svr_lane.toml --release --out build/signoff/svr_lane.release
     signoff run signoff/moosomin_svr.toml -D top_build=build/moosomin_svr --release \
       --out build/signoff/moosomin_svr.release
-    signoff run signoff/moosomin_svr_eco1.toml --release --out build/signoff/moosomin_svr_eco1.release
 
-### Release 1.0 and release 1.1
+### Rebuilding releases 1.0 and 1.1
 
-Release 1.0's block is built by `make top-finish` into `build/moosomin_svr`,
-from the RTL of `rtl/` and the scripts of `flow/top/`, which release 1.1
-leaves as they are. Release 1.1 is an ECO on that block's final database:
+Each release is rebuilt from its release commit, in a clone of its own with
+an empty build folder, by `make signoff`, which builds every level to GDS and
+runs the sign-off command with `--record`; the release runs follow as that
+commit's README gives them.
 
-    make eco1-sources   # release 1.0's sources, patched by eco/ into build/eco1/src
-    make eco1-synth     # the patched RTL synthesized, the equivalence check's reference
-    make eco1-finish    # edit, window route, whole-die router check, final views of the ECO block
-    make eco1-signoff eco1-views eco1-checks eco1-gate
+| Release | Commit | Built by `make signoff` | Signed off by |
+|---|---|---|---|
+| 1.0 | eb53cf9 | tile B6, block T10 | `runs/moosomin_svr/make_signoff_t10.rst`, `runs/moosomin_svr/t10_signoff.txt` |
+| 1.1 | 119b979 | tile B7, release 1.0's block T11, then the DEC_EN ECO on it (E2) | `runs/moosomin_svr/make_signoff_t11.rst`, `runs/moosomin_svr/t11_release.txt` |
 
-`make eco1-finish` adds the ten cells of the Design Specification, section
-12, in the fill next to their pins, routes the new and changed nets in
-windows with every other wire kept, and compares the router's DRC of the
-whole die with that of the start database; a new marker between two
-objects sends its nets back to the router, and after the third round stops
-the stage. `make signoff` runs these steps after release 1.0's back end,
-with the ECO block's sign-off after release 1.0's, since each loads the
-whole block into the router.
+    git clone <this repository> release-1.1 && cd release-1.1
+    git checkout 119b979
+    make signoff
+
+Release 1.1 keeps release 1.0's sources and scripts and builds its ECO block
+from release 1.0's final database (`make eco1-finish`), so its clone also
+rebuilds release 1.0. A second clean `make signoff` of release 1.1 (at
+ea8866b, whose sources and scripts are those of 119b979) passed 14 of its 15
+steps and failed so-eco1-gate: its gate-level make started two sub-makes that
+each wrote the block's RTL table, and the four-state reset run read the file
+while the other was writing it. Release 1.1's run of record therefore did not
+pass that step in a second clean run, and the race remains in that
+commit's `tests/gate/Makefile`. From release 1.2 on, the gate-level fault
+runs list their shared inputs, so the parent make builds them once before
+any run starts (`runs/moosomin_svr/power_trials_r12.rst`, section 5).
 
 ## Tools
 
