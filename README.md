@@ -49,16 +49,16 @@ landed so far, and what each gave in its trial
 With these the block comes to about 145.2 mW by estimate (sixteen tiles
 at P5's 7.510 mW, release 1.1's controller at 12.63 mW, the SRAMs' 12 mW as
 counted and about 0.4 mW of their leakage), so the 141.2 mW goal is not met
-yet, and both levels' power goals stand open in `signoff/pending`. Measures that were tried
-and not kept: a gate over the controller's coefficient bus and the SRAM
+yet, and both levels' power goals stand open in `signoff/pending`.
+Measures that were tried and not kept: a gate over the controller's coefficient bus and the SRAM
 wrappers' held read data (the block's skew at the tree stage rose to
 108.3 ps), one gate over the tile's whole bus (tile tree 19 ps longer at
 FF), placement without the timing-driven buffers (setup at the tree stage
 -10.2 ps against -2.9), and the resizer's own power recovery at global route
-(setup TNS from -72 to -1,105 ps). Most threshold-voltage swaps are
-refused by the recovery stage's own check, because an RVT cell is much
-slower than its SLVT twin at SS, so the stage finds 0.05 mW a tile where
-the kit's internal energies promised about three times that.
+(setup TNS from -72 to -1,105 ps). The recovery stage's own check refuses
+most threshold-voltage swaps, because an RVT cell is much slower than its
+SLVT twin at SS, so it keeps 1,208 of 5,221 candidates and finds 0.05 mW a
+tile.
 
 Release 1.2 is built from the sources as they stand:
 
