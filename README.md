@@ -191,7 +191,9 @@ Open items of release 1.1:
 ## Known weaknesses
 
 - Four mutants of the draw survive at the block level (28 of 30 and 18 of 20
-  on T10's sign-off). Three are in the RAM wrappers' held read data and
+  on T10's sign-off, and the same four, numbered 18, 22, 90 and 98, in the
+  CI run of 4748fa1, whose `make -C formal all fault` still passes on the
+  sources of release 1.2). Three are in the RAM wrappers' held read data and
   read-done flags (mutants 19, 22 and 98), and one is an extra capture read
   in the bridge (90). `formal/` proves all four equivalent to the design in
   functional mode, with the clock gates modelled as built, scan_en at 0, at
