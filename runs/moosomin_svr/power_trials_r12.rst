@@ -125,6 +125,14 @@ gates as in release 1.1. The gates of the held read data and of the
 coefficient bus are left out of release 1.2 (Design Specification, section
 13.2). Their saving would have been about 0.5 mW.
 
+C4 ran the block of the head at c364083 on P3's tile and its generated views
+from synthesis through global route, and was stopped in detailed routing
+when the session ended. At global route it had no overflow, setup +10.0 ps
+at SS, hold +9.9 ps at FF, block skew 60.6 ps at SS and 48.8 ps at FF, and
+4,997.6 um² of controller cells (15.6% SLVT). With P3's views the tile
+registers' spread is 44.3 ps at SS at the tree stage against 34.5 ps with
+release 1.1's, and the block skew there 66.8 ps.
+
 3 Block estimate
 ================
 
