@@ -34,7 +34,6 @@ help:
 	@echo "lane-check       floorplan and scan targets on the placed tile"
 	@echo "lane-cts         clock tree, then setup and hold repair against it"
 	@echo "lane-route       global route with repair, detailed route"
-	@echo "lane-recover     threshold-voltage power recovery on the routed tile"
 	@echo "lane-finish      fill, final database, DEF, netlist, parasitics, GDS and picture"
 	@echo "lane-views       abstract LEF and Liberty per corner from the final tile"
 	@echo "lane-early       signoff --early on the placed tile"
@@ -151,7 +150,7 @@ LANE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LANE_CELL_LEF := $(foreach flavour,L R SL,$(LANE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 LANE_CELL_GDS := $(foreach flavour,L R SL,$(LANE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-.PHONY: lane lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-cts lane-route lane-recover \
+.PHONY: lane lane-synth lane-floorplan lane-pdn lane-gpl lane-place lane-check lane-cts lane-route \
   lane-finish lane-views lane-early lane-image lane-signoff clean-lane
 
 lane: lane-place lane-check
@@ -162,7 +161,6 @@ lane-gpl: $(LANE_BUILD)/scan.odb
 lane-place: $(LANE_BUILD)/place.odb
 lane-cts: $(LANE_BUILD)/cts.odb
 lane-route: $(LANE_BUILD)/route.odb
-lane-recover: $(LANE_BUILD)/recover.odb
 lane-finish: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds $(LANE_REPORTS)/final.png
 lane-views: $(LANE_BUILD)/views/$(LANE).lef $(LANE_BUILD)/views/$(LANE).abstract.txt \
   $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/views/$(LANE)_$(corner).lib)
@@ -278,21 +276,12 @@ $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.stamp
 # Fill, final database, DEF, netlist and parasitics
 # ----------------------------------------------------------------------------
 
-# Threshold-voltage recovery on the routed tile's extracted timing
-$(LANE_BUILD)/recover.stamp: $(LANE_BUILD)/route.odb FORCE
-	$(STAMP) $@ $< $(LANE_BACK_SCRIPTS) flow/lane/recover.tcl
-
-$(LANE_BUILD)/recover.odb: $(LANE_BUILD)/recover.stamp
-	$(call run,$(LANE_LOGS)/recover.log,LANE_DB_IN=$(LANE_BUILD)/route.odb LANE_DB_OUT=$@ \
-	  LANE_SPEF_OUT=$(LANE_BUILD)/route.spef $(LANE_RUN) $(OPENROAD) -no_splash -exit flow/lane/recover.tcl)
-	@grep '^recovery:' $(LANE_LOGS)/recover.log
-
-$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/recover.odb FORCE
+$(LANE_BUILD)/final.stamp: $(LANE_BUILD)/route.odb FORCE
 	$(STAMP) $@ $< $(LANE_BACK_SCRIPTS) flow/lane/finish.tcl
 
 $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef &: \
     $(LANE_BUILD)/final.stamp
-	$(call run,$(LANE_LOGS)/finish.log,LANE_DB_IN=$(LANE_BUILD)/recover.odb LANE_DB_OUT=$(LANE_BUILD)/final.odb \
+	$(call run,$(LANE_LOGS)/finish.log,LANE_DB_IN=$(LANE_BUILD)/route.odb LANE_DB_OUT=$(LANE_BUILD)/final.odb \
 	  LANE_DEF_OUT=$(LANE_BUILD)/final.def LANE_NETLIST_OUT=$(LANE_BUILD)/final.v \
 	  LANE_SPEF_OUT=$(LANE_BUILD)/final.spef $(LANE_RUN) $(OPENROAD) -no_splash -exit flow/lane/finish.tcl)
 	@cat $(LANE_REPORTS)/final_summary.txt

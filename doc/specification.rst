@@ -1033,16 +1033,3 @@ through a deeper branch, and with the SRAM gates on the tree builder's own
 macro tree the controller's registers came out 62 ps apart at SS, which
 took the block's skew to 108.3 ps at the tree stage against its 100 ps
 limit. Those gates are not in this release.
-
-13.3 Recovery on the routed tile
---------------------------------
-
-After routing, the tile's logic cells with more than 25 ps of setup slack
-are swapped to the same cell in RVT, or from SLVT to LVT, with the tile's
-extracted timing. The swap keeps the cell's size and footprint, so no cell
-or wire moves. A swap is kept only if the setup slack through the cell stays
-over 10 ps and the tile's worst setup slack does not fall below its value
-before the stage or 10 ps, whichever is lower. Flops and the clock tree's
-cells keep their threshold voltage. The stage stops if setup or hold ends
-worse than it began.
-

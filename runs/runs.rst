@@ -39,6 +39,7 @@ P2     svr_lane      global route    −13.7     n/a        −19.7      0      
 P3     svr_lane      GDS             +6.9      0          +6.8       0         0            2,145.5      ``moosomin_svr/power_trials_r12.rst``
 P4     svr_lane      global route    −16.3     −1,105     +10.2      0         n/a          2,128.7      ``moosomin_svr/power_trials_r12.rst``
 P5     svr_lane      GDS             +7.3      0          +7.9       0         0            2,145.5      ``moosomin_svr/power_trials_r12.rst``
+P6     svr_lane      detailed route  +6.5      n/a        +8.1       0         0            n/a          ``moosomin_svr/power_trials_r12.rst``
 C1     moosomin_svr  clock tree      +10.5     0          +10.0      n/a       n/a          4,914.9      ``moosomin_svr/power_trials_r12.rst``
 C3     moosomin_svr  clock tree      +5.4      0          +10.0      n/a       n/a          4,923.3      ``moosomin_svr/power_trials_r12.rst``
 C4     moosomin_svr  global route    +10.0     0          +9.9       0         n/a          4,997.6      ``moosomin_svr/power_trials_r12.rst``
@@ -74,7 +75,7 @@ byte B6's and T10's. E1's timing is that of its scripts before the fix of
 its scan hop, and its DRC count is the new marker between two nets; E2's
 timing is the stage's own report after extraction, its overflow that of
 the incremental global route, which reported none, and its DRC count the
-window router's. P1 to P5 and C1 to C4 are the
+window router's. P1 to P6 and C1 to C4 are the
 power trials of release 1.2 on the tile and the block, with the flow's own
 reports: P3's timing is the finish stage's after extraction, P2's and P4's
 that of global route, and the others' that of the tree stage; C2 built the

@@ -36,6 +36,11 @@ P4     P3 with the resizer's power recovery at     global route: setup TNS from 
 P5     P3 with threshold-voltage recovery on the   1,098 cells to RVT and 110 from SLVT to LVT, 7,383 swaps
        routed tile (``flow/lane/recover.tcl``)     refused; final: setup +7.3 ps at SS, hold +7.9 ps at FF,
                                                    SLVT 23.8%; sign-off power 7.510 mW
+P6     P3 with BUFx4 cells for the tree's leaf     tree stage: 122 tree buffers against 88, insertion
+       clusters, and the recovery of P5            236.3/129.6 ps, skew 25.0 ps at SS, replay 7.427 mW
+                                                   (lane 0) against P3's 7.492; global route: setup -20.5 ps
+                                                   (P3 -16.3); recovery: setup 6.5 to -272.0 ps, stopped
+                                                   the finish stage run on the route without the recovery
 =====  ==========================================  ===========================================================
 
 One gate over 152 flops put them three buffer levels below the gate, and
@@ -87,7 +92,15 @@ P5 reads:
 
 The stage takes about 14 minutes on four threads. A version that read the
 worst slack after every hundred swaps and retried a failing hundred one by
-one ran longer and was stopped.
+one ran longer and was stopped. On P6's route the same stage kept 1,161 swaps to
+RVT and 126 to LVT, each with the worst slack checked after it, and then
+read the worst slack as -272.0 ps against 6.5 ps at its start, so its final
+check stopped it. The per-swap reads and the final read disagree, and the
+single-swap probe above shows a jump of the same size, so a swap or its
+taking back changes something that the incremental timing does not report
+at once (the swapped cell's parasitics are the first suspect). The stage
+is taken out of the flow until that is found; its script is kept at commit
+793e18e.
 
 2 Block
 =======

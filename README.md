@@ -44,10 +44,9 @@ landed so far, and what each gave in its trial
 |---|---|---|
 | SRAM clock gated by each macro's enable, the gate clocked from the nearest register leaf | C3, block to the tree stage | SRAM clock-pin edges only in cycles that use a macro (8.1 mW of idle-edge energy on release 1.1); block skew at the tree stage 83.7 ps (release 1.1: 80.6) |
 | tile coefficient bus in four gated slices | P3, tile to GDS | tile 7.560 mW by the sign-off's power check (release 1.1: 7.738), setup +6.9 ps at SS and hold +6.8 ps at FF in the flow's final timing, tile tree 230.6/127.8 ps at SS/FF at the tree stage (release 1.1: 225.0/125.0) |
-| threshold-voltage recovery on the routed tile (`make lane-recover`) | P5, on P3's route | tile 7.510 mW; 1,098 cells to RVT and 110 from SLVT to LVT, setup at the stage 9.0 to 9.4 ps, hold 6.1 to 7.8 ps, SLVT share 27.2 to 23.8% |
 
-With these the block comes to about 145.2 mW by estimate (sixteen tiles
-at P5's 7.510 mW, release 1.1's controller at 12.63 mW, the SRAMs' 12 mW as
+With these the block comes to about 146.0 mW by estimate (sixteen tiles
+at P3's 7.560 mW, release 1.1's controller at 12.63 mW, the SRAMs' 12 mW as
 counted and about 0.4 mW of their leakage), so the 141.2 mW goal is not met
 yet, and both levels' power goals stand open in `signoff/pending`.
 Measures that were tried and not kept: a gate over the controller's coefficient bus and the SRAM
@@ -55,10 +54,12 @@ wrappers' held read data (the block's skew at the tree stage rose to
 108.3 ps), one gate over the tile's whole bus (tile tree 19 ps longer at
 FF), placement without the timing-driven buffers (setup at the tree stage
 -10.2 ps against -2.9), and the resizer's own power recovery at global route
-(setup TNS from -72 to -1,105 ps). The recovery stage's own check refuses
-most threshold-voltage swaps, because an RVT cell is much slower than its
-SLVT twin at SS, so it keeps 1,208 of 5,221 candidates and finds 0.05 mW a
-tile.
+(setup TNS from -72 to -1,105 ps). A threshold-voltage recovery stage on
+the routed tile (swaps from SLVT and LVT to RVT with a timing check after
+each) gave 7.510 mW on P3's route (P5) with setup and hold kept, but on the
+next trial's route it ended with the tile's worst setup slack at -272 ps
+although every swap had passed its check, so it stopped itself and was taken
+out of the flow until the cause is found (it is kept at commit 793e18e).
 
 Release 1.2 is built from the sources as they stand:
 
