@@ -1026,6 +1026,10 @@ one level each, which leaves the tile's insertion within 3 ps of release
 1.1's at FF, so the balance of section 9 holds without a change to the
 trunk.
 
+The tile's tree drives each leaf cluster of about ten flops with a BUFx4
+rather than the tree builder's own BUFx8, whose internal power was the
+larger part of the tree's.
+
 The controller's coefficient bus (158 flops) and the SRAM wrappers' held
 read data (256 flops) hold their values through most cycles too, and were
 gated in the same way in a trial. Each gate then drove its registers

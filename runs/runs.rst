@@ -39,7 +39,7 @@ P2     svr_lane      global route    −13.7     n/a        −19.7      0      
 P3     svr_lane      GDS             +6.9      0          +6.8       0         0            2,145.5      ``moosomin_svr/power_trials_r12.rst``
 P4     svr_lane      global route    −16.3     −1,105     +10.2      0         n/a          2,128.7      ``moosomin_svr/power_trials_r12.rst``
 P5     svr_lane      GDS             +7.3      0          +7.9       0         0            2,145.5      ``moosomin_svr/power_trials_r12.rst``
-P6     svr_lane      detailed route  +6.5      n/a        +8.1       0         0            n/a          ``moosomin_svr/power_trials_r12.rst``
+P6     svr_lane      GDS             +8.4      0          +8.1       0         0            2,143.0      ``moosomin_svr/power_trials_r12.rst``
 C1     moosomin_svr  clock tree      +10.5     0          +10.0      n/a       n/a          4,914.9      ``moosomin_svr/power_trials_r12.rst``
 C3     moosomin_svr  clock tree      +5.4      0          +10.0      n/a       n/a          4,923.3      ``moosomin_svr/power_trials_r12.rst``
 C4     moosomin_svr  global route    +10.0     0          +9.9       0         n/a          4,997.6      ``moosomin_svr/power_trials_r12.rst``

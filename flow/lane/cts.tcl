@@ -19,11 +19,15 @@ set report_dir $::env(LANE_REPORTS)
 
 # Tree
 # LVT buffers keep the SLVT share for the logic. No dummy loads, which
-# would be cells with open outputs.
+# would be cells with open outputs. Each leaf cluster of about ten flops is
+# driven by a BUFx4: the tree builder's own choice was a BUFx8, whose
+# internal power made most of the tree's (0.29 of 0.79 mW on the sustained
+# workload), and the smaller leaves left setup and skew within the targets.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_buffer BUFx4_ASAP7_75t_L \
   -dont_use_dummy_load \
   -repair_clock_nets
 

@@ -39,9 +39,18 @@ P5     P3 with threshold-voltage recovery on the   1,098 cells to RVT and 110 fr
 P6     P3 with BUFx4 cells for the tree's leaf     tree stage: 122 tree buffers against 88, insertion
        clusters, and the recovery of P5            236.3/129.6 ps, skew 25.0 ps at SS, replay 7.427 mW
                                                    (lane 0) against P3's 7.492; global route: setup -20.5 ps
-                                                   (P3 -16.3); recovery: setup 6.5 to -272.0 ps, stopped
-                                                   the finish stage run on the route without the recovery
+                                                   (P3 -16.3); recovery: setup 6.5 to -272.0 ps, stopped;
+                                                   finish on the route without it: setup +8.4 ps at SS,
+                                                   hold +8.1 ps at FF, insertion 209.2/115.5 ps, skew
+                                                   24.4 ps, 0 router markers; sign-off power 7.486 mW
 =====  ==========================================  ===========================================================
+
+P6's leaf buffers are BUFx4 in place of the tree builder's BUFx8. On P3
+the 75 leaf BUFx8 drew 0.535 mW of the tree's 0.79 mW, 0.288 mW of it
+internal. With BUFx4 the tree builder made more, smaller leaves (122 tree
+buffers against 88), and the tile drew 0.074 mW less by the sign-off's
+check, with setup, hold and skew within the targets. The tile's insertion
+grew 2.8 ps at FF against P3's, which the block's balance at FF carries.
 
 One gate over 152 flops put them three buffer levels below the gate, and
 the tree builder brought every other branch to that depth, so the tile's
@@ -149,10 +158,11 @@ release 1.1's, and the block skew there 66.8 ps.
 3 Block estimate
 ================
 
-The block's power is not measured yet. With sixteen tiles at P5's figure,
+The block's power is not measured yet. With sixteen tiles at P6's figure
+(7.486 mW),
 release 1.1's controller (12.63 mW), the SRAMs' 12 mW as counted and their
 leakage (0.39 mW) in place of the 8.46 mW of Liberty power, the block comes
-to about 145.2 mW, against the goal of 141.2 mW. The SRAMs' clock-pin energy
+to about 144.8 mW, against the goal of 141.2 mW. The SRAMs' clock-pin energy
 that remains, on the history RAM's one write in 1,024 cycles and the few
 register reads, is left out of that estimate.
 

@@ -44,9 +44,10 @@ landed so far, and what each gave in its trial
 |---|---|---|
 | SRAM clock gated by each macro's enable, the gate clocked from the nearest register leaf | C3, block to the tree stage | SRAM clock-pin edges only in cycles that use a macro (8.1 mW of idle-edge energy on release 1.1); block skew at the tree stage 83.7 ps (release 1.1: 80.6) |
 | tile coefficient bus in four gated slices | P3, tile to GDS | tile 7.560 mW by the sign-off's power check (release 1.1: 7.738), setup +6.9 ps at SS and hold +6.8 ps at FF in the flow's final timing, tile tree 230.6/127.8 ps at SS/FF at the tree stage (release 1.1: 225.0/125.0) |
+| BUFx4 cells for the tile tree's leaf clusters, in place of the tree builder's BUFx8 | P6, tile to GDS on P3's netlist | tile 7.486 mW by the sign-off's power check, setup +8.4 ps at SS and hold +8.1 ps at FF in the flow's final timing, insertion 209.2/115.5 ps at SS/FF and skew 24.4 ps at SS (P3: 202.7/112.7 and 19.7) |
 
-With these the block comes to about 146.0 mW by estimate (sixteen tiles
-at P3's 7.560 mW, release 1.1's controller at 12.63 mW, the SRAMs' 12 mW as
+With these the block comes to about 144.8 mW by estimate (sixteen tiles
+at P6's 7.486 mW, release 1.1's controller at 12.63 mW, the SRAMs' 12 mW as
 counted and about 0.4 mW of their leakage), so the 141.2 mW goal is not met
 yet, and both levels' power goals stand open in `signoff/pending`.
 Measures that were tried and not kept: a gate over the controller's coefficient bus and the SRAM
@@ -56,8 +57,8 @@ FF), placement without the timing-driven buffers (setup at the tree stage
 -10.2 ps against -2.9), and the resizer's own power recovery at global route
 (setup TNS from -72 to -1,105 ps). A threshold-voltage recovery stage on
 the routed tile (swaps from SLVT and LVT to RVT with a timing check after
-each) gave 7.510 mW on P3's route (P5) with setup and hold kept, but on the
-next trial's route it ended with the tile's worst setup slack at -272 ps
+each) gave 7.510 mW on P3's route (P5) with setup and hold kept, but on
+P6's route it ended with the tile's worst setup slack at -272 ps
 although every swap had passed its check, so it stopped itself and was taken
 out of the flow until the cause is found (it is kept at commit 793e18e).
 
