@@ -253,9 +253,9 @@ same conditions. The floorplan and scan target checks run on each level's
 placed database, and `signoff run --early` on each level's global
 placement. The parts run side by side on fixed core counts, set for 15
 cores by the `TEST_*` variables of the Makefile, and the command fails if
-any part fails. It passed in 18 min 3 s in a fresh clone of a89011b (CI
-set, HOME empty) on this machine's 15 cores, which two sign-off release
-runs shared at the time; on release 1.0 it took 13 min 22 s alone.
+any part fails. It passed in 16 min 56 s in a fresh clone of a265a68 (CI
+set, HOME empty) on this machine's 15 cores, which a tile trial shared at
+the time; on release 1.0 it took 13 min 22 s alone.
 
 The implementation stages are make targets: `make help` lists them. Each stage
 saves a database under `build/` and runs again only when the content of its
