@@ -230,6 +230,10 @@ Open items of release 1.1:
   cases only. A DEC_EN that takes effect one cycle early at bring-up fits
   the flags there, and only the exact count from the request's clk_reg
   edge (and reset_mid's windows) catches it.
+- The tile tree's BUFx4 leaves make the tile's insertion 2.8 ps longer at
+  FF than P3's (4.2 ps against release 1.1's final tile). The block's
+  balance at FF and the margin of the tiles' south inputs for hold absorb
+  it; the first full run of release 1.2 has not shown how much is left.
 - None of the drawn mutants of release 1.1's block falls in the DEC_EN
   logic. Four mutants of it made by hand (each flag gate removed, DEC_EN
   reset to 1, bit 3 left out of the read-back) were each caught by three
