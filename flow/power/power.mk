@@ -7,6 +7,7 @@
 RELEASE   ?= build/release-1.1
 SIGNOFF   ?= $(RELEASE)/signoff
 POWER     ?= build/power
+CLASSES   ?= $(POWER)/classes
 SOURCES   ?= $(POWER)/src
 COMMIT    ?= 119b979
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,23 +24,23 @@ HERE      := flow/power
 LANE_MASK := $(shell $(PYTHON) -c "print('%x' % sum(1 << int(lane) for lane in '$(LANES)'.split()))")
 VFLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS)
 
-.PHONY: power-classes power-units power-registers power-trial replay-tables
+.PHONY: power-classes power-units power-registers power-trial replay-tables release-compare
 
 # ----------------------------------------------------------------------------
 # Classes at both levels
 # ----------------------------------------------------------------------------
 
-power-classes: | $(POWER)/classes
+power-classes: | $(CLASSES)
 	$(PYTHON) $(HERE)/power_classes.py $(SIGNOFF)/svr_lane/power/instances.tsv \
 	  --netlist $(RELEASE)/svr_lane/final.v --clock clk_core \
-	  --report $(SIGNOFF)/svr_lane/report.json --json $(POWER)/classes/svr_lane.json \
-	  | tee $(POWER)/classes/svr_lane.txt
+	  --report $(SIGNOFF)/svr_lane/report.json --json $(CLASSES)/svr_lane.json \
+	  | tee $(CLASSES)/svr_lane.txt
 	$(PYTHON) $(HERE)/power_classes.py $(SIGNOFF)/moosomin_svr/power/instances.tsv \
 	  --netlist $(RELEASE)/moosomin_svr/final.v --clock clk_core --clock clk_reg \
 	  --tile svr_lane=$(SIGNOFF)/svr_lane/power/instances.tsv \
 	  --macro-mw fakeram_256x64=4 --macro-mw fakeram_256x128=4 \
-	  --report $(SIGNOFF)/moosomin_svr/report.json --json $(POWER)/classes/moosomin_svr.json \
-	  | tee $(POWER)/classes/moosomin_svr.txt
+	  --report $(SIGNOFF)/moosomin_svr/report.json --json $(CLASSES)/moosomin_svr.json \
+	  | tee $(CLASSES)/moosomin_svr.txt
 
 # ----------------------------------------------------------------------------
 # Release sources
@@ -167,5 +168,26 @@ else
 	@echo "power-trial needs TRIAL_NETLIST and TRIAL_SPEF, or TRIAL_ODB"; exit 1
 endif
 
-$(POWER)/classes $(POWER)/units:
+# ----------------------------------------------------------------------------
+# Two releases side by side
+# ----------------------------------------------------------------------------
+
+# Build folders of two make signoff runs, each with the classes that
+# power-classes wrote from it, e.g. for the later one
+#   make -f flow/power/power.mk power-classes RELEASE=build CLASSES=build/power/classes-1.2
+BEFORE         ?= $(RELEASE)
+AFTER          ?= build
+BEFORE_NAME    ?= 1.1
+AFTER_NAME     ?= 1.2
+BEFORE_CLASSES ?= $(POWER)/classes
+AFTER_CLASSES  ?= $(POWER)/classes-$(AFTER_NAME)
+COMPARE        ?= $(POWER)/compare
+
+release-compare: | $(COMPARE)
+	$(PYTHON) $(HERE)/release_compare.py --before $(BEFORE) --after $(AFTER) \
+	  --before-classes $(BEFORE_CLASSES) --after-classes $(AFTER_CLASSES) --names $(BEFORE_NAME) $(AFTER_NAME) \
+	  --out $(COMPARE)/release_compare.rst --sources $(COMPARE)/release_compare_sources.txt
+	cat $(COMPARE)/release_compare.rst
+
+$(CLASSES) $(POWER)/units $(COMPARE):
 	mkdir -p $@

@@ -193,7 +193,15 @@ def main():
         print(f"instances absent from the netlist: {missing}")
 
     if arguments.json:
-        json.dump({"classes": table, "total_mw": total_mw, "configured_mw": configured}, open(arguments.json, "w"), indent=1)
+        macros = [{"master": master, "cells": number, "own_run": master in tiles,
+                   "internal_mw": values[0] * 1e3, "switching_mw": values[1] * 1e3,
+                   "leakage_mw": values[2] * 1e3, "total_mw": values[3] * 1e3}
+                  for master, (number, values) in macro_rows.items()]
+        counted = [{"master": master, "cells": macro_rows.get(master, [0])[0], "mw_each": milliwatts,
+                    "total_mw": macro_rows.get(master, [0])[0] * milliwatts}
+                   for master, milliwatts in added_mw.items()]
+        json.dump({"classes": table, "macros": macros, "configured": counted, "total_mw": total_mw,
+                   "configured_mw": configured}, open(arguments.json, "w"), indent=1)
 
 
 if __name__ == "__main__":
