@@ -24,7 +24,8 @@ HERE      := flow/power
 LANE_MASK := $(shell $(PYTHON) -c "print('%x' % sum(1 << int(lane) for lane in '$(LANES)'.split()))")
 VFLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(JOBS)
 
-.PHONY: power-classes power-units power-registers power-trial replay-tables release-compare
+.PHONY: power-classes power-units power-registers power-trial replay-tables release-compare \
+        power-block-registers
 
 # ----------------------------------------------------------------------------
 # Classes at both levels
@@ -144,6 +145,48 @@ power-units: | $(POWER)/units
 
 power-registers: $(foreach lane,$(LANES),$(REPLAY_DIR)/lane_$(lane)_registers.txt)
 	cat $^
+
+# ----------------------------------------------------------------------------
+# Controller registers from the top testbench's sustained workload
+# ----------------------------------------------------------------------------
+
+# The checkout's RTL and bench, and its top synthesis (make top-synth) for the
+# flop names. The flops' power is the release's, whose netlist has the same names.
+BLOCK_SOURCES ?= $(CURDIR)
+BLOCK_NETLIST ?= build/moosomin_svr/synth.v
+BLOCK_POWER   ?= $(SIGNOFF)/moosomin_svr/power/instances.tsv
+BLOCK_DIR     ?= $(POWER)/block
+BLOCK_OUT     := $(abspath $(BLOCK_DIR))
+
+BLOCK_RTL   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(BLOCK_SOURCES)/design.json'))['files']))")
+BLOCK_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('$(BLOCK_SOURCES)/design.json')); \
+  print(' '.join(d['files'] + d['bench']['files']))")
+
+$(BLOCK_DIR)/owners.json: $(BLOCK_SOURCES)/design.json $(HERE)/register_owners.tcl
+	mkdir -p $(BLOCK_DIR)
+	cd $(BLOCK_SOURCES) && FLOW_HOME=$(FLOW_HOME) OWNERS_RTL="$(BLOCK_RTL)" OWNERS_JSON=$(BLOCK_OUT)/owners.json \
+	  $(YOSYS) -q -c $(CURDIR)/$(HERE)/register_owners.tcl > $(BLOCK_OUT)/owners.log 2>&1
+
+$(BLOCK_DIR)/obj/bench: $(BLOCK_SOURCES)/design.json $(HERE)/controller_trace.sv $(HERE)/controller_trace.vlt
+	mkdir -p $(BLOCK_DIR)
+	cd $(BLOCK_SOURCES) && $(VERILATOR) $(VFLAGS) -CFLAGS -O1 --trace --Mdir $(BLOCK_OUT)/obj --top-module svr_tb -o bench \
+	  $(CURDIR)/$(HERE)/controller_trace.vlt tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+	  tb/models/ICGx1_ASAP7_75t_R.sv $(BLOCK_FILES) $(CURDIR)/$(HERE)/controller_trace.sv > $(BLOCK_OUT)/build.log 2>&1
+
+$(BLOCK_DIR)/controller.vcd: $(BLOCK_DIR)/obj/bench
+	cd $(BLOCK_SOURCES) && $(BLOCK_OUT)/obj/bench +case=workload +cycles=10000 +period_ns=1 \
+	  +vcd=$(BLOCK_OUT)/partial.vcd > $(BLOCK_OUT)/run.log
+	grep -q "BENCH PASS" $(BLOCK_DIR)/run.log
+	mv $(BLOCK_DIR)/partial.vcd $@
+
+# Clocks and resets are read at unit ports, since the block's top scope is not traced.
+power-block-registers: $(BLOCK_DIR)/controller.vcd $(BLOCK_DIR)/owners.json $(BLOCK_NETLIST)
+	$(PYTHON) $(HERE)/block_register_activity.py --netlist $(BLOCK_NETLIST) --owners $(BLOCK_DIR)/owners.json \
+	  --vcd $< --scope svr_tb.dut \
+	  --clock clk_core=timebase.clk --clock clk_reg=bridge_reg.clk \
+	  --reset clk_core=resets.core_reset --reset clk_reg=resets.reg_reset \
+	  --cycles 10000 --power $(BLOCK_POWER) --json $(BLOCK_DIR)/registers.json > $(BLOCK_DIR)/registers.txt
+	cat $(BLOCK_DIR)/registers.txt
 
 # ----------------------------------------------------------------------------
 # Trial tile with the release's replayed activity
