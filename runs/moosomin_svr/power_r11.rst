@@ -315,15 +315,67 @@ again, so only the register, gate and tree rows follow from the gating.
 The estimate reads B7 0.7% lower than its extracted figure (7.6867 against
 7.7412 mW for lane 0).
 
-7 Not measured
-==============
+7 Controller registers
+======================
 
-The register activity of the controller was not measured. Tracing the
-controller in the top testbench stopped Verilator 5.046 with an internal
-error (``V3Localize.cpp:210: AstVarRef not under function`` at the
-testbench's workload fork), and with ``-fno-localize`` it crashed. Turning
-the testbench's own file out of the trace avoids the error but hides the
-design instance that the file holds, so no controller signal was dumped.
+``make -f flow/power/power.mk power-block-registers`` measures the
+controller's registers on the same workload. The top testbench runs the
+RTL of the head at 6b8c980 (the sources of release 1.1 with the decision
+enable) under Verilator with a trace of the controller's units only
+(``flow/power/controller_trace.vlt``), since tracing the block's own top
+scope stops Verilator 5.046 with an internal error (``V3Localize.cpp:210:
+AstVarRef not under function``). Each flop of the block's synthesized
+netlist is mapped to the RTL register that drives it by a Yosys run that
+keeps every RTL name of a flop's output (``flow/power/register_owners.tcl``),
+and each flop's power is read from T11's sign-off power run. The share of
+a register's cycles is counted on its own clock after its reset is
+released. The run took 4 min 29 s on two threads, and the bench passed
+(9,970 checks, no mismatch).
+
+The 2,641 flops (the decision enable is not in T11's power run) fall into
+bands of activity as follows. A gated flop is already clocked through one of
+the controller's 32 clock gates, and a held flop never changes after reset.
+
+==============  =========  =====  =====  =====  ==========  ===========  ========
+Share of        Registers  Flops  Gated  Held   Power (mW)  Ungated      Held
+cycles                                                      (mW)         (mW)
+==============  =========  =====  =====  =====  ==========  ===========  ========
+under 5%               93   1044    596    341      0.6260       0.5484    0.3195
+5% to 20%              12     40     11      4      0.0530       0.0393    0.0050
+20% and over           49   1557    332    152      2.5905       2.0179    0.1911
+total                 154   2641    939    497      3.2696       2.6057    0.5156
+==============  =========  =====  =====  =====  ==========  ===========  ========
+
+The ungated registers that change in under 20% of cycles hold 477 flops and
+0.588 mW of flop power. The largest are listed below.
+
+==================================  =====  ===========  ==========
+Register                            Flops  Changed (%)  Power (mW)
+==================================  =====  ===========  ==========
+``history.ram.held_data``             128        0.030      0.1565
+``capture.g_bank[0].ram.held_data``    64        0.000      0.0805
+``capture.g_bank[1].ram.held_data``    64        0.000      0.0804
+``bridge_core.core_rdata``             32        0.150      0.0391
+``history.count``                      16        0.090      0.0197
+``tracker.lane_count``                 12        0.010      0.0155
+``tracker.bus_reciprocal``             12        0.821      0.0146
+``capture.count``                      10        0.000      0.0126
+==================================  =====  ===========  ==========
+
+The SRAM wrappers' held read data is 0.318 mW of it, the gates that trial
+C1 put over it and left out of release 1.2 because of the block's skew
+(``power_trials_r12.rst``, section 2). ``bridge_core.core_rdata`` sits
+outside the core reset, so a gate over it needs its reset input tied low
+(review P2). Busy registers also carry bits that never change after reset
+on this workload: 40 of the 114 bits of ``tracker.c0_east`` and of
+``tracker.c0_west`` (mostly the capture field) and 48 of the 261 bits of
+``tracker.steering.rotation_carry``. Such bits could be reached only by
+gating in slices, as the tile's coefficient bus is. The tree buffers that drive
+these flops are not counted here, and the power is T11's, with T11's
+activity.
+
+8 Not measured
+==============
 
 The controller was not split by unit. Its flops carry their unit names
 (``tracker``, ``capture``, ``history``, ``bridge_core``), but about 500 of
