@@ -24,15 +24,20 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/congest
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Only the moved and new cells' nets are routed again.
+# Only the moved and new cells' nets are routed again. Slews are repaired
+# to 80% of the 320 ps limit, because the routed wires of the tracker's wide
+# fanout nets left far pins close to the limit, with up to 100 ps of wire
+# delay that timing repair did not take out. Timing repair can push such
+# pins over the limit, so the slews are repaired again before hold.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_design -slew_margin 20
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
