@@ -43,6 +43,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
+# Legalizing the repaired cells can move one far from its net (32 um on a
+# scan input's long wire, -18.7 ps), so setup is repaired once more on the
+# rerouted nets.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_final_repair.rpt
+
 # ----------------------------------------------------------------------------
 # Checks, reports and save
 # ----------------------------------------------------------------------------
