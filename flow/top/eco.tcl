@@ -261,6 +261,26 @@ if {$step eq "repair"} {
     dict set status [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation]]
     if {![$inst isFixed]} { $inst setPlacementStatus FIRM }
   }
+
+  # SRAM data pins short of the margin get a buffer at the pin first. The
+  # resizer re-estimates a net that it only tries, so its view of such a pin
+  # can drift from the extraction: it read wd_in[37] of a capture RAM at
+  # +15.7 ps against -0.006 ps extracted, and left it untouched in three
+  # passes.
+  set index 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || ![string match fakeram* [[[$iterm getInst] getMaster] getName]]} continue
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name eco_hold_${pass}_$index -net_name eco_hold_net_${pass}_$index
+    incr index
+  }
+  puts "SRAM pins buffered before the repair: $index"
+
   repair_timing -hold -hold_margin $hold_margin -verbose
   detailed_placement
   dict for {name place} $status {
