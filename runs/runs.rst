@@ -43,6 +43,10 @@ P6     svr_lane      GDS             +8.4      0          +8.1       0         0
 C1     moosomin_svr  clock tree      +10.5     0          +10.0      n/a       n/a          4,914.9      ``moosomin_svr/power_trials_r12.rst``
 C3     moosomin_svr  clock tree      +5.4      0          +10.0      n/a       n/a          4,923.3      ``moosomin_svr/power_trials_r12.rst``
 C4     moosomin_svr  global route    +10.0     0          +9.9       0         n/a          4,997.6      ``moosomin_svr/power_trials_r12.rst``
+B8     svr_lane      GDS, sign-off   +8.5      0          +9.2       0         0            2,143.0      ``moosomin_svr/make_signoff_t15.rst``
+T12    moosomin_svr  global route    −83.7     −7,595     +10.0      0         n/a          4,987.0      ``moosomin_svr/make_signoff_t15.rst``
+T13    moosomin_svr  global route    −18.7     −18.7      +10.0      0         n/a          5,009.4      ``moosomin_svr/make_signoff_t15.rst``
+T14    moosomin_svr  hold ECO        +26.4     0          −0.0       0         0 (router)   n/a          ``moosomin_svr/make_signoff_t15.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -79,7 +83,11 @@ window router's. P1 to P6 and C1 to C4 are the
 power trials of release 1.2 on the tile and the block, with the flow's own
 reports: P3's timing is the finish stage's after extraction, P2's and P4's
 that of global route, and the others' that of the tree stage; C2 built the
-same tree as C1 and is left out. The areas are standard-cell
+same tree as C1 and is left out. B8 and T12 to T15 are the ``make
+signoff`` run of release 1.2: B8's timing is from sign-off, T12's and T13's
+from global route (both were stopped), and T14's from its hold ECO's third
+pass after extraction (hold −0.006 ps at FF on one SRAM pin), with the
+controller's cell area where the stage reported it. The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
 on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.
