@@ -181,3 +181,10 @@ P6    Every port cycle for cycle as release 1.1 cannot      minor     The claim 
       hold for scan_out, because chains are stitched                  and the new chain lists go with the         and the chain lists among the views
       again by location and the patterns change.                      views.
 ====  ====================================================  ========  ==========================================  ==========================================
+
+In release 1.2's first full build (runs B8 and T15), P1's checks read hold
+at FF +0.4 ps (func) and +1.5 ps (shift) by flat timing, with the top's
+spread at the tile pins at 8.4 ps and no failing tile input. Flat hold at
+SS failed on the hop from lanes 7 and 8's sum_out to the controller (-2.0
+and -0.4 ps), which is listed as open in the README. P6's scan runs traced
+every chain of both final netlists.

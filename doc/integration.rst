@@ -412,28 +412,39 @@ and ``test_mode`` at 0 only.
 8 Power
 =======
 
-The power of T10 was computed by the sign-off command on the final netlist
-with its extracted parasitics, at TT (0.70 V, 25 °C) in functional mode. The
+The power of run T15 (release 1.2's first full build, not yet signed off)
+was computed by the sign-off command on the final netlist with its
+extracted parasitics, at TT (0.70 V, 25 °C) in functional mode. The
 activity is that of the testbench's sustained workload, 10,000 cycles of
 traffic on every lane without gaps, with history writes and a few register
 reads and no capture, at 1.0 GHz on ``clk_core`` and 200 MHz on
-``clk_reg``. The parts are listed below. The total is an estimate, because
-the SRAMs' share rests on their typical-only Liberty and on the
-specification's 4 mW per SRAM.
+``clk_reg``. The parts are listed below next to release 1.1 (run T10). The
+totals are estimates, because the SRAMs' share rests on their typical-only
+Liberty and on the specification's 4 mW per SRAM.
 
-=====================  ==========  =============================================================
-Part                   Power (mW)  Source
-=====================  ==========  =============================================================
-16 lane tiles          123.8       7.74 mW each, from the tile's own sign-off on B6
-3 SRAMs, estimate      20.5        4 mW each by the specification, and 8.5 mW from their Liberty
-controller and strips  12.6        clock tree 3.1, registers 3.3, logic 6.2, T10 sign-off
-block, estimate        156.9       T10 sign-off
-=====================  ==========  =============================================================
+=====================  ===========  ===========  ===================================================
+Part                   Release 1.1  Release 1.2  Source
+                       (mW)         (mW)
+=====================  ===========  ===========  ===================================================
+16 lane tiles          123.81       119.78       7.486 mW each in release 1.2 (tile run B8)
+3 SRAMs, as counted    12.00        12.00        4 mW each by the specification
+3 SRAMs, own Liberty   8.46         0.40         each macro's clock gated by its enable
+controller and strips  12.63        12.55        logic, registers, clock tree and repair cells
+block                  156.89       144.73       sign-off's power check, T10 and T15
+=====================  ===========  ===========  ===================================================
 
-Four channels draw about 628 mW on this workload at TT, also an estimate.
-Power at SS and FF, glitch power (the activity comes from a simulation
-without cell delays), peak current and the power of a running capture were
-not measured.
+Release 1.2's goal is 141.2 mW, which T15 misses by 3.5 mW. Four channels
+draw about 579 mW on this workload at TT, also an estimate. Power at SS and
+FF, glitch power (the activity comes from a simulation without cell
+delays), peak current and the power of a running capture were not
+measured.
+
+Release 1.2 changes nothing at the boundary: the sign-off's rebuilt group
+compares the tile's outline and pin shapes, and the block's outline, pin
+shapes and pin-order files, with release 1.1's, and both passed on B8 and
+T15. The new clock
+gates (four in each tile, one at each SRAM) are inside the block, and
+scan_en opens every one of them.
 
 9 Constraints and views
 =======================

@@ -47,6 +47,7 @@ B8     svr_lane      GDS, sign-off   +8.5      0          +9.2       0         0
 T12    moosomin_svr  global route    −83.7     −7,595     +10.0      0         n/a          4,987.0      ``moosomin_svr/make_signoff_t15.rst``
 T13    moosomin_svr  global route    −18.7     −18.7      +10.0      0         n/a          5,009.4      ``moosomin_svr/make_signoff_t15.rst``
 T14    moosomin_svr  hold ECO        +26.4     0          −0.0       0         0 (router)   n/a          ``moosomin_svr/make_signoff_t15.rst``
+T15    moosomin_svr  GDS, sign-off   +26.4     0          +3.7       0         0 (router)   5,018.1      ``moosomin_svr/make_signoff_t15.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -86,7 +87,8 @@ that of global route, and the others' that of the tree stage; C2 built the
 same tree as C1 and is left out. B8 and T12 to T15 are the ``make
 signoff`` run of release 1.2: B8's timing is from sign-off, T12's and T13's
 from global route (both were stopped), and T14's from its hold ECO's third
-pass after extraction (hold −0.006 ps at FF on one SRAM pin), with the
+pass after extraction (hold −0.006 ps at FF on one SRAM pin), and T15's
+from sign-off, which failed (``make_signoff_t15.rst``), with the
 controller's cell area where the stage reported it. The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3

@@ -20,7 +20,7 @@ B8         ec0c138   tile of release 1.2, to GDS and its views    signed off exc
 T12        ec0c138   block of release 1.2                         stopped in detailed routing (07:13)
 T13        d297d11   global route: slews repaired with a margin   stopped when global route ended (07:30)
 T14        8b389e8   global route: setup repaired once more       hold ECO failed after three passes (09:37)
-T15        c607160   ECO: SRAM data pins buffered first           see section 5
+T15        c607160   ECO: SRAM data pins buffered first           GDS; sign-off, checks and gate runs failed
 =========  ========  ===========================================  =============================================
 
 1 Tile (B8)
@@ -116,9 +116,116 @@ same drift between the resizer's parasitics and the extracted ones is the
 likely cause of the failed threshold-voltage recovery of trial P6
 (``power_trials_r12.rst``), which was not checked.
 
-5 T15
-=====
+5 T15: the block of release 1.2
+===============================
 
-T15 started at 09:48:51 UTC at c607160, from the hold ECO on T14's routed
-database. In its first pass the new step buffered 12 SRAM data pins before
-the resizer ran.
+T15 is T14's tree, global route and detailed route with the new hold ECO,
+which ran from 09:48:51 to 10:47:18 UTC. Its first pass buffered 12 SRAM
+data pins before the resizer, which added 108 hold buffers, and the 120 new
+cells were routed in two rounds of windows with no new marker. After that
+pass's extraction the ECO read:
+
+.. code-block:: text
+
+   pass 1 func   setup  +26.4 ps at SS  hold   +3.7 ps at FF    +1.3 ps at SS  hold met, setup met
+   pass 1 shift  setup +761.3 ps at SS  hold   +3.7 ps at FF    +1.3 ps at SS  hold met, setup met
+
+The finish stage's summary gives insertion 436.7/257.9 ps and block skew
+97.3/44.2 ps at SS/FF, 41,779 controller cells of 5,018.1 um², SLVT 16.0%
+and no router marker. The layout is pictured in ``final_t15.png``.
+
+6 Project checks on T15
+=======================
+
+``make checks`` (step so-checks) failed on two checks (``t15_checks.txt``).
+
+The clock transition at the SRAM clock gates reads 207.7 and 201.4 ps at
+SS at the two capture RAMs' gate outputs and 143.6 ps at the history RAM's,
+against the specification's 100 ps, with 151 to 157 ps at the capture
+macros' clock pins (131.0 ps worst at TT, 90.3 ps at FF). Each gate is an
+ICGx1 that the tree stage sets aside and joins to the nearest register
+leaf once the tree is built, so neither the tree builder nor repair design
+sized it or buffered its output for the macro's clock pin and the wire to
+it. The gate needs a stronger cell, or a buffer, sized when it is joined.
+
+Flat hold at SS fails on the hop from lanes 7 and 8's ``sum_out`` to the
+controller's ``tracker.c0_west`` and ``c0_east``: -2.0 ps (two endpoints)
+and -0.4 ps, where release 1.1 had +0.9 ps. The hold ECO read +1.3 ps at SS
+on the block with the tile's views, and flat timing reads these hops about
+3 ps worse. The tiles' BUFx4 leaves make lane 7's launch later at SS (its
+``sum_out`` flop's clock arrives at 342.7 ps), which the trees' balance at
+FF does not follow. Hold at FF (+0.4 ps) and TT (+0.1 ps) passes, with
+little to spare. The ECO's hold margin at SS needs to cover the flat
+reading on these hops.
+
+Every other check passed: flat setup +26.4 ps at SS, block insertion 467.0
+ps and skew 84.1 ps at SS, tile pin spread 9.2 ps, SLVT 27.4% (tile) and
+16.0% (controller), utilization and channels, the tile's Liberty against
+flat timing at every corner, and the n-wells.
+
+7 Gate-level runs
+=================
+
+``make -C tests/gate all fault-dec-en`` (step so-gate) traced every scan
+chain (910 tile flops on four chains, 17,197 block flops on eleven, the
+DEC_EN flop as flop 121 of chain 9) and passed the block's four-state reset
+runs, with each reset alone, and the planted DEC_EN fault. The tile's reset
+runs failed:
+
+.. code-block:: text
+
+   FAIL  tile control outputs unknown in 100 of 100 cycles after reset, first at cycle 0
+   FAIL  tile control outputs known in 0 of 100 cycles after the reset in traffic
+
+The control field ``coef_out[150:140]`` sits in the gated slices of the
+coefficient bus. Each slice loads when its input differs from what its
+flops hold, and those flops have no reset, so in a four-state simulation
+the comparison with unknown flops is unknown, the gate's latch stays
+unknown and the slice never loads. On silicon the comparison resolves in
+the first cycle, and the block-level runs pass because the block's own
+outputs do not carry the field. The gate has to open during reset (the
+register loaded in every cycle before release 1.2, so loading during reset
+keeps the function), or the check has to be shown wrong.
+
+8 Block sign-off
+================
+
+The block's sign-off with ``--record`` (step so-top-signoff, 10:49:38 to
+11:41:28 UTC) gave (``t15_signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL moosomin_svr (not signed off): 28 passed; failed: faults; open: levels, goals; not applicable: frozen, antenna, record
+
+Setup +26.4 ps at SS and hold +1.3 ps at SS and +3.7 ps at FF in both modes
+(slack, 42 of 42), 144.73 mW, 0 DRC, lvs 7 of 7, mutants 2 of 2, and the
+rebuilt group (pin files and abstract against release 1.1's, 3 of 3)
+passed. The faults group failed because two of its planted faults run
+``make check-clocks``, which fails on the clean design from the SRAM gates'
+clock transition (section 6). The levels item is open because the tile's
+report says OPEN, and the goals item on the power goal. The block's release
+run was not started: it would fail on the same items, and the session's time
+was spent.
+
+The ``--record`` runs wrote B8's and T15's figures to ``runs/signoff.csv``
+in the clone. That file is not committed, since release 1.2 is not signed
+off, so the head's file still holds release 1.1's figures.
+
+9 Power
+=======
+
+``runs/moosomin_svr/compare_r11_r12.rst`` gives releases 1.1 and 1.2 side
+by side, generated by ``flow/power/release_compare.py``. By class, the
+block falls from 156.89 to 144.73 mW (-12.16 mW, -7.7%): the SRAMs' own
+power from 8.46 to 0.40 mW and the sixteen tiles from 123.81 to 119.78 mW,
+while the controller stays at 12.55 mW (12.63). The tile falls from 7.738
+to 7.486 mW: registers -0.167, clock tree -0.134 and repair buffers -0.060
+mW, against +0.102 mW of combinational logic.
+
+10 Not run or not checked
+=========================
+
+The block's release run was not started, and no second clean run followed
+the last fix. The cause given in 8b389e8's message for T13's path was not
+checked (section 3). The DEC_EN flop's hop was not read out of flat timing
+on its own. Glitch power and power at SS and FF were not measured.

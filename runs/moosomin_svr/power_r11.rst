@@ -349,18 +349,18 @@ total                 154   2641    939    497      3.2696       2.6057    0.515
 The ungated registers that change in under 20% of cycles hold 477 flops and
 0.588 mW of flop power. The largest are listed below.
 
-==================================  =====  ===========  ==========
-Register                            Flops  Changed (%)  Power (mW)
-==================================  =====  ===========  ==========
-``history.ram.held_data``             128        0.030      0.1565
-``capture.g_bank[0].ram.held_data``    64        0.000      0.0805
-``capture.g_bank[1].ram.held_data``    64        0.000      0.0804
-``bridge_core.core_rdata``             32        0.150      0.0391
-``history.count``                      16        0.090      0.0197
-``tracker.lane_count``                 12        0.010      0.0155
-``tracker.bus_reciprocal``             12        0.821      0.0146
-``capture.count``                      10        0.000      0.0126
-==================================  =====  ===========  ==========
+=====================================  =====  ===========  ==========
+Register                               Flops  Changed (%)  Power (mW)
+=====================================  =====  ===========  ==========
+``history.ram.held_data``                128        0.030      0.1565
+``capture.g_bank[0].ram.held_data``       64        0.000      0.0805
+``capture.g_bank[1].ram.held_data``       64        0.000      0.0804
+``bridge_core.core_rdata``                32        0.150      0.0391
+``history.count``                         16        0.090      0.0197
+``tracker.lane_count``                    12        0.010      0.0155
+``tracker.bus_reciprocal``                12        0.821      0.0146
+``capture.count``                         10        0.000      0.0126
+=====================================  =====  ===========  ==========
 
 The SRAM wrappers' held read data is 0.318 mW of it, the gates that trial
 C1 put over it and left out of release 1.2 because of the block's skew

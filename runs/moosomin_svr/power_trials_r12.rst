@@ -155,16 +155,29 @@ at SS, hold +9.9 ps at FF, block skew 60.6 ps at SS and 48.8 ps at FF, and
 registers' spread is 44.3 ps at SS at the tree stage against 34.5 ps with
 release 1.1's, and the block skew there 66.8 ps.
 
-3 Block estimate
-================
+3 Block estimate and measurement
+================================
 
-The block's power is not measured yet. With sixteen tiles at P6's figure
-(7.486 mW),
-release 1.1's controller (12.63 mW), the SRAMs' 12 mW as counted and their
-leakage (0.39 mW) in place of the 8.46 mW of Liberty power, the block comes
-to about 144.8 mW, against the goal of 141.2 mW. The SRAMs' clock-pin energy
-that remains, on the history RAM's one write in 1,024 cycles and the few
-register reads, is left out of that estimate.
+Before a block of release 1.2 was built, the block was estimated at about
+144.8 mW: sixteen tiles at P6's 7.486 mW, release 1.1's controller (12.63
+mW), the SRAMs' 12 mW as counted and their leakage (0.39 mW) in place of
+the 8.46 mW of Liberty power. The first full build (run T15,
+``make_signoff_t15.rst``) measured 144.73 mW by the sign-off's power check.
+By ``flow/power/power_classes.py`` on that run, the tiles draw 119.78 mW,
+the SRAMs 0.40 mW of their own, and the controller 12.55 mW (logic 4.55,
+registers 3.26, clock tree 3.09, repair buffers 1.31, hold buffers 0.31, its
+35 clock gates 0.02), against the goal of 141.2 mW.
+
+The tile of that run (B8) draws 7.486 mW: combinational logic 4.544 mW,
+registers 1.573, clock tree 0.718, repair buffers 0.611, hold buffers 0.036
+and its five clock gates 0.005. Its logic draws 0.10 mW more than release
+1.1's, and the slices' comparators are new logic in it; how much of the
+difference they draw was not split out. What is
+left to find is 0.14 mW a tile and 1.9 mW in the controller. The
+controller's register activity (``power_r11.rst``, section 7) puts 0.59 mW
+of flop power in ungated registers that change in under 20% of cycles,
+0.32 mW of it in the SRAM wrappers' held read data, whose gates trial C1
+left out for the block's skew.
 
 4 Outlines
 ==========

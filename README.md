@@ -24,21 +24,45 @@ scan, power and the hand-off views.
 
 The signed-off release is 1.1 (commit 119b979). Release 1.2, the same
 function, outlines, pins and limits at 10% less power (141.2 mW on the
-sustained workload against 156.9 mW), is in progress, and no `make
-signoff` of it has run yet. The head carries release 1.1's decision enable
-in its sources, so the main flow builds it and the ECO stage of release
-1.1 is gone from the head (it stays at 119b979). The testbench and its case
-data are locked at release 1.1's version, and the model writes the locked
-case files again unchanged (`make test-model`).
+sustained workload against 156.9 mW), is not signed off. Its first `make
+signoff` (runs B8 and T12 to T15, `runs/moosomin_svr/make_signoff_t15.rst`)
+built both levels to GDS at c607160 after three fixes of the block's back
+end, and left four items open:
 
-### Release 1.2, in progress
+- the power goals: the tile draws 7.486 mW against 7.35 mW, and the block
+  144.73 mW against 141.2 mW (release 1.1: 156.89 mW);
+- the clock transition at the three SRAM clock gates: up to 207.7 ps at SS
+  and 131.0 ps at TT at a gate's output against the specification's 100 ps
+  (`make checks`), since each gate is an ICGx1 joined to a register leaf
+  after the tree is built, with nothing to drive the macro's clock pin;
+- flat hold at SS on the hop from lanes 7 and 8's sum_out to the
+  controller: -2.0 and -0.4 ps (`make checks`), where release 1.1 had
+  +0.9 ps. The tile's BUFx4 leaves made its insertion longer, and the
+  block's hold ECO saw +1.3 ps at SS on its own views.
+- the tile's four-state reset runs (`tests/gate`): coef_out[150:140] stays
+  unknown after reset, since the coefficient bus's slice gates compare the
+  input with flops that have no reset, which a four-state simulation never
+  resolves.
+
+The tile's sign-off gave SIGNOFF OPEN (27 passed, only the power goal
+open) and the block's SIGNOFF FAIL (28 passed; failed: faults, from the
+clock transition above; open: levels and goals). Everything else passed at
+both levels, outlines, pins and pin order included.
+
+The head carries release 1.1's decision enable in its sources, so the main
+flow builds it and the ECO stage of release 1.1 is gone from the head (it
+stays at 119b979). The testbench and its case data are locked at release
+1.1's version, and the model writes the locked case files again unchanged
+(`make test-model`).
+
+### Release 1.2, not signed off
 
 The power of release 1.1 was measured first, by class at both levels and
-by unit for lane 0 and the inner lane 7 (`runs/moosomin_svr/power_r11.rst`).
-The tile draws 7.74 mW, counted sixteen times, the SRAMs' own clock-pin
-energy on idle edges 8.1 mW, and the controller 12.6 mW. The measures
-landed so far, and what each gave in its trial
-(`runs/moosomin_svr/power_trials_r12.rst`), are listed below.
+by unit for lane 0 and the inner lane 7, and the controller's registers by
+their activity (`runs/moosomin_svr/power_r11.rst`). The tile draws 7.74 mW,
+counted sixteen times, the SRAMs' own clock-pin energy on idle edges 8.1 mW,
+and the controller 12.6 mW. The measures in release 1.2, and what each gave
+in its trial (`runs/moosomin_svr/power_trials_r12.rst`), are listed below.
 
 | Measure | Trial | Result |
 |---|---|---|
@@ -46,21 +70,43 @@ landed so far, and what each gave in its trial
 | tile coefficient bus in four gated slices | P3, tile to GDS | tile 7.560 mW by the sign-off's power check (release 1.1: 7.738), setup +6.9 ps at SS and hold +6.8 ps at FF in the flow's final timing, tile tree 230.6/127.8 ps at SS/FF at the tree stage (release 1.1: 225.0/125.0) |
 | BUFx4 cells for the tile tree's leaf clusters, in place of the tree builder's BUFx8 | P6, tile to GDS on P3's netlist | tile 7.486 mW by the sign-off's power check, setup +8.4 ps at SS and hold +8.1 ps at FF in the flow's final timing, insertion 209.2/115.5 ps at SS/FF and skew 24.4 ps at SS (P3: 202.7/112.7 and 19.7) |
 
-With these the block comes to about 144.8 mW by estimate (sixteen tiles
-at P6's 7.486 mW, release 1.1's controller at 12.63 mW, the SRAMs' 12 mW as
-counted and about 0.4 mW of their leakage), so the 141.2 mW goal is not met
-yet, and both levels' power goals stand open in `signoff/pending`.
-Measures that were tried and not kept: a gate over the controller's coefficient bus and the SRAM
-wrappers' held read data (the block's skew at the tree stage rose to
-108.3 ps), one gate over the tile's whole bus (tile tree 19 ps longer at
-FF), placement without the timing-driven buffers (setup at the tree stage
--10.2 ps against -2.9), and the resizer's own power recovery at global route
-(setup TNS from -72 to -1,105 ps). A threshold-voltage recovery stage on
-the routed tile (swaps from SLVT and LVT to RVT with a timing check after
-each) gave 7.510 mW on P3's route (P5) with setup and hold kept, but on
-P6's route it ended with the tile's worst setup slack at -272 ps
-although every swap had passed its check, so it stopped itself and was taken
-out of the flow until the cause is found (it is kept at commit 793e18e).
+Measures that were tried and not kept: a gate over the controller's
+coefficient bus and the SRAM wrappers' held read data (the block's skew at
+the tree stage rose to 108.3 ps), one gate over the tile's whole bus (tile
+tree 19 ps longer at FF), placement without the timing-driven buffers
+(setup at the tree stage -10.2 ps against -2.9), and the resizer's own
+power recovery at global route (setup TNS from -72 to -1,105 ps). A
+threshold-voltage recovery stage on the routed tile (swaps from SLVT and
+LVT to RVT with a timing check after each) gave 7.510 mW on P3's route (P5)
+with setup and hold kept, but on P6's route it ended with the tile's worst
+setup slack at -272 ps although every swap had passed its check, so it
+stopped itself and was taken out of the flow (it is kept at commit
+793e18e). The resizer's habit of replacing a tried net's extracted
+parasitics with its own estimate, seen in T14's hold ECO, is the likely
+cause, which was not checked.
+
+The make signoff run of release 1.2 gave the following. The before-and-after
+table of releases 1.1 and 1.2 is `runs/moosomin_svr/compare_r11_r12.rst`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| block power, sustained workload at TT | at most 141.2 mW (goal) | 144.73 mW: tiles 119.78, SRAMs 12.0 counted and 0.40 of their own, controller 12.55; release 1.1 156.89 mW | T15 sign-off power check, `flow/power/power_classes.py` |
+| tile power | at most 7.35 mW (goal) | 7.486 mW (release 1.1: 7.738) | B8 sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, only the power goal open; `--release` fails on that goal alone | B8 |
+| block sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: faults (two planted-fault checks found `make check-clocks` failing on the clean design, from the SRAM gates' clock transition); open: levels (the tile is OPEN), goals (power) | T15 |
+| outlines, pins and pin order | release 1.1's | equal, by the sign-off's rebuilt group at both levels (tile 1 of 1, block 3 of 3) | B8, T15 sign-off |
+| tile setup and hold at sign-off | met | setup +8.5 ps at SS, hold +9.2 ps at FF | B8 sign-off |
+| block setup and hold at sign-off | met | setup +26.4 ps at SS, hold +1.3 ps at SS and +3.7 ps at FF, both modes (slack 42 of 42); release 1.1: +24.0, +3.4 and +4.6 ps | T15 sign-off |
+| flat timing, hold per hop | met at SS, TT and FF | setup +26.4 ps at SS; hold +0.4 ps at FF and +0.1 ps at TT, but -2.0 ps at SS on lane 7's sum_out to the controller and -0.4 ps on lane 8's (3 endpoints) | `make checks`, T15 |
+| clock transition | at most 100 ps at every clock-tree pin | 207.7 ps at SS and 131.0 ps at TT at the capture RAMs' clock gates (6 and 2 pins over); 90.3 ps at FF | `make checks`, T15 |
+| block insertion delay and skew | at most 595 ps and 100 ps | 467.0 ps and 84.1 ps at SS (343.5 and 54.1 at TT, 274.7 and 37.7 at FF) | `make checks`, T15 |
+| tile insertion delay and skew | at most 350 ps and 80 ps | 199.5 ps and 24.4 ps at SS (sign-off) | B8 sign-off |
+| top's share, spread at the tile pins | at most 345 ps, at most 20 ps | spread 9.2 ps at SS, 8.8 at TT, 8.4 at FF | `make checks`, T15 |
+| SLVT share | at most 28 % | tile 27.4 %, controller 16.0 % | `make checks`, T15 |
+| tile Liberty against flat timing | within 15 ps | pass at SS, TT and FF | `make checks`, T15 |
+| four-state reset of the final netlists | no unknown control output | fails on the tile: coef_out[150:140] stays unknown after reset, because the gates of the coefficient bus compare the input with flops that have no reset, which a four-state simulation never resolves | `tests/gate`, B8 |
+| scan chains | every chain traced | 910 tile flops on 4 chains, 17,197 block flops on 11 chains, DEC_EN flop 121 of chain 9 | `tests/gate`, B8, T15 |
+| routing | no marker | tile and block 0 router markers; ECO windows with no new marker | B8, T15 |
 
 Release 1.2 is built from the sources as they stand:
 
@@ -181,8 +227,10 @@ Open items of release 1.1:
 - Hold at FF on the ECO's new scan hop is +2.0 ps at sign-off, the block's
   thinnest margin. In release 1.2 the DEC_EN register goes through the
   normal placement, scan stitching and hold repair, so its hop is repaired
-  to the flow's 10 ps margin like every other; its figure comes with the
-  first `make signoff` of release 1.2.
+  to the flow's 10 ps margin like every other. T15's figure for that hop
+  was not read out. In shift mode flat hold read +1.5 ps at FF and +1.1 ps
+  at TT as the worst endpoint, and at SS failed only on the sum_out hop
+  above, so the DEC_EN hop has at least those margins at FF and TT.
 - At SS the controller captures the inner tiles' sum_out about 121 ps after
   their launch, since the trees are balanced at FF; 135 hold buffers of
   release 1.0's hold ECO carry these paths, and the flat hold slack there
@@ -231,9 +279,15 @@ Open items of release 1.1:
   the flags there, and only the exact count from the request's clk_reg
   edge (and reset_mid's windows) catches it.
 - The tile tree's BUFx4 leaves make the tile's insertion 2.8 ps longer at
-  FF than P3's (4.2 ps against release 1.1's final tile). The block's
-  balance at FF and the margin of the tiles' south inputs for hold absorb
-  it; the first full run of release 1.2 has not shown how much is left.
+  FF than P3's (4.2 ps against release 1.1's final tile). In T15 flat hold
+  at FF held (+0.4 ps), but flat hold at SS failed on lanes 7 and 8's
+  sum_out to the controller (-2.0 and -0.4 ps), where the block's hold ECO
+  had read +1.3 ps on the tile's views.
+- The resizer replaces the extracted parasitics of a net that it only tries
+  with its own estimate, so its slack can drift from the extraction within
+  one session (+15.7 against -0.006 ps on one SRAM pin in T14). The hold
+  ECO buffers SRAM pins itself for that reason; other endpoints still rely
+  on the resizer's view and the ECO's extraction after each pass.
 - None of the drawn mutants of release 1.1's block falls in the DEC_EN
   logic. Four mutants of it made by hand (each flag gate removed, DEC_EN
   reset to 1, bit 3 left out of the read-back) were each caught by three
@@ -257,9 +311,10 @@ same conditions. The floorplan and scan target checks run on each level's
 placed database, and `signoff run --early` on each level's global
 placement. The parts run side by side on fixed core counts, set for 15
 cores by the `TEST_*` variables of the Makefile, and the command fails if
-any part fails. It passed in 16 min 56 s in a fresh clone of a265a68 (CI
-set, HOME empty) on this machine's 15 cores, which a tile trial shared at
-the time; on release 1.0 it took 13 min 22 s alone.
+any part fails. It passed in 24 min 2 s in a fresh clone of c607160 (CI
+set, HOME empty) on this machine's 15 cores, which the block's hold ECO
+and the tile's sign-off shared at the time; on a265a68 it took 16 min 56 s
+beside a tile trial, and on release 1.0 13 min 22 s alone.
 
 The implementation stages are make targets: `make help` lists them. Each stage
 saves a database under `build/` and runs again only when the content of its
