@@ -54,6 +54,8 @@ T17    moosomin_svr  hold ECO        +13.9     0          −24.0      0        
 T18    moosomin_svr  hold ECO        +13.9     0          −24.0      0         1 (window)   4,969.3      ``moosomin_svr/make_signoff_t18.rst``
 T19    moosomin_svr  GDS, sign-off   +7.8      0          +5.3       0         0 (window)   4,984.5      ``moosomin_svr/make_signoff_t20.rst``
 T20    moosomin_svr  GDS             +28.0     0          +5.6       0         0 (window)   5,008.5      ``moosomin_svr/make_signoff_t20.rst``
+B10    svr_lane      GDS, sign-off   +1.2      0          +5.0       0         0            2,153.4      ``moosomin_svr/make_signoff_t21.rst``
+T21    moosomin_svr  GDS, sign-off   +28.5     0          +5.1       0         0 (window)   5,009.3      ``moosomin_svr/make_signoff_t21.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -109,7 +111,11 @@ of that run; its timing and area are from sign-off, which failed
 on T17's placement with six controller delay buffers. Its ECO stopped
 after round 5 on one short, and was finished by hand with the ECO's next
 rule (rounds 6 and 7); its timing, DRC count and area are the finish
-stage's on that database. The areas are standard-cell
+stage's on that database. B10 and T21 are release 1.2's third ``make signoff``,
+one uninterrupted invocation from a clean checkout of 6f43778: B10's
+netlist is byte for byte B9's, and T21 is built from the synthesis on,
+with the grid fix for the SRAM rows; both timings are from sign-off
+(``make_signoff_t21.rst``). The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
 on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.
