@@ -208,3 +208,11 @@ database, whose hold ECO was finished by hand, flat hold read +4.3 ps at FF
 and +3.6 ps at SS in both modes, with no failing tile input, and the top's
 spread at the tile pins 11.0 ps at SS and 9.8 ps at FF; make checks passed
 on it.
+
+Release 1.2's make signoff from a clean checkout (runs B10 and T21) built
+the tree with the same stop: six controller delay buffers, block skew
+83.9 ps at SS, 51.8 ps at TT and 34.9 ps at FF by the project's clock
+check, flat hold +3.6 ps at FF, +5.1 ps at TT and +2.4 ps at SS in both
+modes with every hop passing, and the top's spread at the tile pins
+10.7 ps at SS and 9.6 ps at FF; make checks passed, and so did the scan and reset runs of
+both final netlists.

@@ -412,8 +412,8 @@ and ``test_mode`` at 0 only.
 8 Power
 =======
 
-The power of run T19 (release 1.2's block after its hold ECO on the second
-full build's routed block, not signed off) was computed by the sign-off
+The power of run T21 (release 1.2's block from one make signoff of a clean
+checkout; its sign-off is OPEN on the power goal) was computed by the sign-off
 command on the final netlist with its extracted parasitics, at TT (0.70 V,
 25 °C) in functional mode. The activity is that of the testbench's
 sustained workload, 10,000 cycles of traffic on every lane without gaps,
@@ -427,16 +427,16 @@ SRAM.
 Part                   Release 1.1  Release 1.2  Source
                        (mW)         (mW)
 =====================  ===========  ===========  ===================================================
-16 lane tiles          123.81       119.63       7.477 mW each in release 1.2 (tile run B9)
+16 lane tiles          123.81       119.63       7.477 mW each in release 1.2 (tile run B10)
 3 SRAMs, as counted    12.00        12.00        4 mW each by the specification
 3 SRAMs, own Liberty   8.46         0.40         each macro's clock gated by its enable
-controller and strips  12.63        12.55        logic, registers, clock tree and repair cells
-block                  156.89       144.58       sign-off's power check, T10 and T19
+controller and strips  12.63        12.64        logic, registers, clock tree and repair cells
+block                  156.89       144.67       sign-off's power check, T10 and T21
 =====================  ===========  ===========  ===================================================
 
-Release 1.2's goal is 141.2 mW, which T19 misses by 3.4 mW (T15: 144.73 mW). T19 is
-not signed off (its static IR drop and project checks failed), so these
-figures are those of a block that is still to change. Four channels
+Release 1.2's goal is 141.2 mW, which T21 misses by 3.5 mW (T19: 144.58 mW,
+T15: 144.73 mW). T21 passed every other check of its sign-off and the
+project's checks, but is not signed off while the goal is open. Four channels
 draw about 579 mW on this workload at TT, also an estimate. Power at SS and
 FF, glitch power (the activity comes from a simulation without cell
 delays), peak current and the power of a running capture were not
@@ -445,7 +445,7 @@ measured.
 Release 1.2 changes nothing at the boundary: the sign-off's rebuilt group
 compares the tile's outline and pin shapes, and the block's outline, pin
 shapes and pin-order files, with release 1.1's, and both passed on B8 and
-T15. The new clock
+T15 and again on B10 and T21. The new clock
 gates (four in each tile, one at each SRAM) are inside the block, and
 scan_en opens every one of them.
 
