@@ -8,8 +8,8 @@ folder (``build`` a link to a new folder under /var/cache), started at
 machine's 15 cores with the Makefile's thread settings. The lock was
 reachable beside the clone for the whole run, so both levels' sign-off runs
 compared it. The target ended at 03:14:45 UTC (3 h 31 min) with ``make
-signoff: every step passed``. The tile's release run followed on the same
-database, in the same clone (section 1).
+signoff: every step passed``. The release runs at both levels followed on
+the same databases, in the same clone (sections 1 and 7).
 
 =================  =====================  =====================================================
 Step               End (UTC)              Verdict
@@ -149,7 +149,11 @@ Step so-gate (``t21_gate.txt``): the tile's and the block's scan chains
 traced (910 tile flops on 4 chains; 17,197 block flops on 11 chains), the
 four-state reset runs of both final netlists (both resets and each reset
 alone) and the planted DEC_EN fault, which failed its run as it must and
-was reported as caught. Steps so-formal and so-units passed.
+was reported as caught. The DEC_EN register is flop 145 of chain 9; its
+scan hop (from ``bridge_core.core_rdata[8]``) has +18.6 ps of hold at FF,
++28.4 ps at TT and +47.3 ps at SS in both modes, read from the block
+sign-off's timing tables (``timing/<mode>/<corner>/sta.tsv``). Steps
+so-formal and so-units passed.
 
 6 Power
 =======
@@ -175,7 +179,27 @@ added its buffers on a tree with a seventh delay buffer. The tile is B9's,
 7.4767 mW. The before-and-after table of releases 1.1 and 1.2 is
 ``compare_r11_r12.rst``, made from this run's build folder.
 
-7 Open
+7 Block release run
+===================
+
+``signoff run signoff/moosomin_svr.toml -D top_build=build/moosomin_svr
+--release`` on T21's database (``t21_release.txt``, 03:15 to 04:08 UTC):
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail svr_lane: build/signoff/svr_lane/report.json says OPEN [open: listed at the block's level]
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail power_mw: 144.67 (at most 141.2) [open: ...]
+   PASS  faults       9 of 9 items passed, 1125 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL moosomin_svr (not signed off): 30 passed; failed: levels, goals; not applicable: frozen, antenna
+
+A release run lets nothing stay open, so the two open groups fail; every
+other group passed, and the record group compared the 16 figures with
+those that the run with ``--record`` had written in the clone.
+
+8 Open
 ======
 
 - The power goals: tile 7.4767 mW against 7.35 mW and block 144.67 mW

@@ -8,10 +8,12 @@ derotates its lane's Stokes vector, rebuilds the field, corrects its phase, slic
 16QAM and adds its share of the tracking statistics to sums that ripple towards
 the controller, which steers the rotation with a constant-modulus law.
 
-![Routed block, run T10](runs/moosomin_svr/final_t10.png)
+![Routed block of release 1.2, run T21](runs/moosomin_svr/final_t21.png)
 
-The routed tile of run B6 is pictured in `runs/svr_lane/b6_final.png`, and
-release 1.1's ECO cells in the controller in `runs/moosomin_svr/eco1_e2.png`.
+Release 1.1's routed block (run T10) is pictured in
+`runs/moosomin_svr/final_t10.png`, its routed tile (B6) in
+`runs/svr_lane/b6_final.png`, release 1.2's tile (B9, built again as B10) in
+`runs/svr_lane/b9_final.png`, and release 1.1's ECO cells in the controller in `runs/moosomin_svr/eco1_e2.png`.
 
 The design is described in `doc/specification.rst` (function, formats, pipelines,
 clocks, resets, floorplan and sizes), `doc/interface.rst` (ports, register map and
@@ -24,64 +26,50 @@ scan, power and the hand-off views.
 
 The signed-off release is 1.1 (commit 119b979). Release 1.2, the same
 function, outlines, pins and limits at 10% less power (141.2 mW on the
-sustained workload against 156.9 mW), is not signed off.
+sustained workload against 156.9 mW), is built and checked at both levels
+but not signed off: its power goals are not met.
 
-Its first `make signoff` (runs B8 and T12 to T15,
-`runs/moosomin_svr/make_signoff_t15.rst`) built both levels to GDS at
-c607160 and left these items open: the power goals (tile 7.486 mW against
-7.35, block 144.73 mW against 141.2; release 1.1: 156.89 mW); the clock
-transition at the three SRAM clock gates (207.7 ps at SS against 100 ps);
-flat hold at SS on lanes 7 and 8's sum_out to the controller (-2.0 ps);
-and the tile's four-state reset runs (coef_out[150:140] unknown after
-reset). The table below gives that run's figures.
+One uninterrupted `make signoff` from a clean checkout of 6f43778, with an
+empty build folder (runs B10 and T21, 3 h 31 min on 15 cores,
+`runs/moosomin_svr/make_signoff_t21.rst`), passed every one of its ten
+steps:
 
-The head carries a fix for each of the last three: the coefficient bus slices' gates open in
-the tile's reset (4451e03), each SRAM clock gate is an ICGx5, whose slow
-view gives 82 ps for the macro's 25 fF clock pin (15e5341), and the block's
-hold ECO keeps 5 ps on every hop out of a tile, with a buffer at the
-register for each such hop under 10 ps (d21264f). The tile's finish stage
-now starts with a setup ECO by threshold voltage on the routed tile
-(fd193f8, e1748a3).
+- tile B10 (byte for byte B9's netlist): `SIGNOFF OPEN svr_lane`, 28
+  passed, only the power goal open (7.4767 mW against 7.35; release 1.1:
+  7.738);
+- block T21: `SIGNOFF OPEN moosomin_svr`, 29 passed, open only the power
+  goal (144.67 mW against 141.2; release 1.1: 156.89) and the levels group,
+  which is open because the tile is OPEN;
+- `make checks`, the views with their read-backs, the gate-level reset and
+  scan runs of both final netlists, the proofs and the unit benches all
+  passed.
 
-The second `make signoff` (runs B9 and T16 to T18,
-`runs/moosomin_svr/make_signoff_t18.rst`) did not finish: tile B9 is
-SIGNOFF OPEN (28 passed, only the power goal open at 7.4767 mW), setup
-+1.162 ps at SS after the setup ECO took it from -2.365 ps, hold
-+4.962 ps, and its release run fails on that goal alone (29 passed); the
-tile's reset and scan runs on B9's netlist pass
-(`runs/svr_lane/b9_gate.txt`). The block's hold ECO could not finish its
-window route (T17 killed for memory, T18 one marker left).
+The release runs on the same databases fail on the power goals alone:
+the tile's with 29 passed and the goals failed
+(`runs/svr_lane/b10_release.txt`), the block's with 30 passed and the
+goals and levels failed, levels because the tile is not signed off
+(`runs/moosomin_svr/t21_release.txt`). Both power goals stand in `signoff/pending` with
+the measured figures; since only SIGNOFF PASS is signed off, release 1.2 is
+not. The measures tried for power, the ones kept and the ones left, are
+listed under "Release 1.2, not signed off" below; the figures of releases
+1.1 and 1.2 side by side are in `runs/moosomin_svr/compare_r11_r12.rst`.
 
-Runs T19 and T20 (`runs/moosomin_svr/make_signoff_t20.rst`) took the block
-further, and neither is signed off:
-
-- T19, T18's routed block with the ECO route's partial rounds (23dbcd8):
-  the ECO ended with no marker in four rounds, hold +5.3 ps at FF and
-  setup +7.8 ps at SS at sign-off, and 144.58 mW (release 1.1: 156.89). The
-  views and the gate-level runs passed. The block's sign-off failed (27
-  passed) on static IR drop, 2.62 % on VDD and 3.18 % on VSS against 2 %,
-  at the rows just above the history RAM, and on three planted-fault checks
-  whose project commands failed on the clean design: `make checks` read a
-  block skew of 111.7 ps at SS (limit 100 ps), from a seventh controller
-  delay buffer that T17's tree stage had added, and flat hold of -8.8 ps
-  at SS from `scan_in[9]` to the controller. The SRAM gates' clock
-  transition is 91.1 ps at SS (T15: 207.7).
-- T20, the tree built again with the delay buffers stopping at the balance
-  at FF (39713ae): skew 83.7 ps at SS on the routed block by the project's
-  clock check, run by hand before the ECO. Its hold ECO stopped on a short
-  between a net that it had taken up again as a whole and a supply stack.
-  The ECO now gives such a net its routed wire back (b57acda); run by hand
-  on T20's stopped ECO, that ended with no marker, hold +5.6 ps at FF and
-  setup +28.0 ps at SS, and the finish stage took the result. On it,
-  `make checks`, run by hand, passed every check (flat hold +3.6 ps at SS,
-  skew 83.8 ps at SS), and the sign-off's IR group, run alone, failed
-  again at the same rows (2.51 % and 3.07 %; 144.67 mW).
-
-The head also carries a fix, run only to the grid stage, for the IR drop:
-the SRAMs' grid halo above and below the macros is 0.25 um, so the rails of
-the rows there reach the M5 straps (c386a9c). No run of release
-1.2 has yet passed the block's sign-off apart from its goals, and only T20,
-with its ECO finished by hand, has passed `make checks`.
+Earlier runs of release 1.2 and what each left open: the first `make
+signoff` (B8, T12 to T15, `runs/moosomin_svr/make_signoff_t15.rst`) failed
+on the SRAM clock gates' transition, on flat hold at SS on lanes 7 and 8's
+sum_out and on the tile's four-state reset runs; the second (B9, T16 to
+T18, `runs/moosomin_svr/make_signoff_t18.rst`) on the block's hold ECO
+route; T19 and T20 (`runs/moosomin_svr/make_signoff_t20.rst`) on the block
+skew from a seventh controller delay buffer, flat hold from `scan_in[9]`,
+an ECO route short and the static IR drop above the history RAM (2.62 %
+and 3.18 %). Each has its fix in the sources that T21 was built from: the
+bus slices' gates open in the tile's reset (4451e03), ICGx5 SRAM clock
+gates (15e5341), 5 ps of ECO hold margin on the hops out of the tiles
+(d21264f), the tile's setup ECO by threshold voltage (fd193f8, e1748a3),
+the ECO route's partial rounds (23dbcd8) and its rule for a net named
+twice (b57acda), the tree's stop at the balance at FF (39713ae), and the
+SRAMs' grid halo of 0.25 um above and below (c386a9c), which took the
+block's IR drop to 0.52 % and 0.63 % in T21.
 
 The head carries release 1.1's decision enable in its sources, so the main
 flow builds it and the ECO stage of release 1.1 is gone from the head (it
@@ -119,29 +107,31 @@ stopped itself and was taken out of the flow (it is kept at commit
 parasitics with its own estimate, seen in T14's hold ECO, is the likely
 cause, which was not checked.
 
-The first make signoff run of release 1.2 (B8, T15) gave the following; the
-second run's tile B9 is given above. The before-and-after
-table of releases 1.1 and 1.2 is `runs/moosomin_svr/compare_r11_r12.rst`.
+The run of record of release 1.2 is B10 and T21 (`make signoff` from a
+clean checkout of 6f43778, `runs/moosomin_svr/make_signoff_t21.rst`); the
+table gives its figures. The first run's (B8, T15) are in
+`runs/moosomin_svr/make_signoff_t15.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| block power, sustained workload at TT | at most 141.2 mW (goal) | 144.73 mW: tiles 119.78, SRAMs 12.0 counted and 0.40 of their own, controller 12.55; release 1.1 156.89 mW | T15 sign-off power check, `flow/power/power_classes.py` |
-| tile power | at most 7.35 mW (goal) | 7.486 mW (release 1.1: 7.738) | B8 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, only the power goal open; `--release` fails on that goal alone | B8 |
-| block sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: faults (two planted-fault checks found `make check-clocks` failing on the clean design, from the SRAM gates' clock transition); open: levels (the tile is OPEN), goals (power) | T15 |
-| outlines, pins and pin order | release 1.1's | equal, by the sign-off's rebuilt group at both levels (tile 1 of 1, block 3 of 3) | B8, T15 sign-off |
-| tile setup and hold at sign-off | met | setup +8.5 ps at SS, hold +9.2 ps at FF | B8 sign-off |
-| block setup and hold at sign-off | met | setup +26.4 ps at SS, hold +1.3 ps at SS and +3.7 ps at FF, both modes (slack 42 of 42); release 1.1: +24.0, +3.4 and +4.6 ps | T15 sign-off |
-| flat timing, hold per hop | met at SS, TT and FF | setup +26.4 ps at SS; hold +0.4 ps at FF and +0.1 ps at TT, but -2.0 ps at SS on lane 7's sum_out to the controller and -0.4 ps on lane 8's (3 endpoints) | `make checks`, T15 |
-| clock transition | at most 100 ps at every clock-tree pin | 207.7 ps at SS and 131.0 ps at TT at the capture RAMs' clock gates (6 and 2 pins over); 90.3 ps at FF | `make checks`, T15 |
-| block insertion delay and skew | at most 595 ps and 100 ps | 467.0 ps and 84.1 ps at SS (343.5 and 54.1 at TT, 274.7 and 37.7 at FF) | `make checks`, T15 |
-| tile insertion delay and skew | at most 350 ps and 80 ps | 199.5 ps and 24.4 ps at SS (sign-off) | B8 sign-off |
-| top's share, spread at the tile pins | at most 345 ps, at most 20 ps | spread 9.2 ps at SS, 8.8 at TT, 8.4 at FF | `make checks`, T15 |
-| SLVT share | at most 28 % | tile 27.4 %, controller 16.0 % | `make checks`, T15 |
-| tile Liberty against flat timing | within 15 ps | pass at SS, TT and FF | `make checks`, T15 |
-| four-state reset of the final netlists | no unknown control output | fails on the tile: coef_out[150:140] stays unknown after reset, because the gates of the coefficient bus compare the input with flops that have no reset, which a four-state simulation never resolves | `tests/gate`, B8 |
-| scan chains | every chain traced | 910 tile flops on 4 chains, 17,197 block flops on 11 chains, DEC_EN flop 121 of chain 9 | `tests/gate`, B8, T15 |
-| routing | no marker | tile and block 0 router markers; ECO windows with no new marker | B8, T15 |
+| block power, sustained workload at TT | at most 141.2 mW (goal) | 144.67 mW, not met: tiles 119.63, SRAMs 12.0 counted and 0.40 of their own, controller 12.64; release 1.1 156.89 mW | T21 sign-off power check, `flow/power/power_classes.py` |
+| tile power | at most 7.35 mW (goal) | 7.4767 mW, not met (release 1.1: 7.738) | B10 sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, only the power goal open; `--release` fails on that goal alone (29 passed, record 15 of 15) | B10 |
+| block sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: goals (power) and levels (the tile is OPEN); `--release` fails on those two alone (30 passed, record 16 of 16) | T21 |
+| outlines, pins and pin order | release 1.1's | equal, by the sign-off's rebuilt group at both levels (tile 1 of 1, block 3 of 3) | B10, T21 sign-off |
+| tile setup and hold at sign-off | met | setup +1.2 ps at SS, hold +5.0 ps at FF | B10 sign-off |
+| block setup and hold at sign-off | met | setup +28.5 ps at SS, hold +5.1 ps at FF and +5.7 ps at SS, both modes (slack 42 of 42); release 1.1: +24.0, +4.6 and +3.4 ps | T21 sign-off |
+| flat timing, hold per hop | met at SS, TT and FF | met in both modes at every corner: setup +25.1 ps at SS, hold +2.4 ps at SS, +5.1 ps at TT, +3.6 ps at FF; all 426 hop lines pass | `make checks`, T21 |
+| clock transition | at most 100 ps at every clock-tree pin | 91.0 ps at SS, at an SRAM clock gate's output | `make checks`, T21 |
+| block insertion delay and skew | at most 595 ps and 100 ps | 467.2 ps and 83.9 ps at SS (342.3 and 51.8 at TT, 272.9 and 34.9 at FF) | `make checks`, T21 |
+| top's share, spread at the tile pins | at most 345 ps, at most 20 ps | at most 234.0 ps at SS; spread 10.7 ps at SS | `make checks`, T21 |
+| tile insertion delay and skew | at most 350 ps and 80 ps | 175.1 ps and 25.6 ps at SS, in place | `make checks`, T21 |
+| SLVT share | at most 28 % | tile 25.6 %, controller 15.9 % | `make checks`, T21 |
+| tile Liberty against flat timing | within 15 ps | at most 5.3 ps (clock-to-output at SS), 3.0 ps on setup and hold arcs | `make checks`, T21 |
+| block static IR drop | at most 2.0 % | 0.52 % on VDD, 0.63 % on VSS (T19: 2.62 % and 3.18 %) | T21 sign-off |
+| four-state reset of the final netlists | no unknown control output | pass on both levels' final netlists, both resets and each alone; the planted DEC_EN fault is caught | `tests/gate`, B10, T21 |
+| scan chains | every chain traced | 910 tile flops on 4 chains, 17,197 block flops on 11 chains, DEC_EN flop 145 of chain 9 | `tests/gate`, B10, T21 |
+| routing | no marker | tile and block 0 router markers; ECO windows 0 markers after two rounds, no new marker between two objects in the whole-region check | B10, T21 |
 
 Release 1.2 is built from the sources as they stand:
 
@@ -262,10 +252,11 @@ Open items of release 1.1:
 - Hold at FF on the ECO's new scan hop is +2.0 ps at sign-off, the block's
   thinnest margin. In release 1.2 the DEC_EN register goes through the
   normal placement, scan stitching and hold repair, so its hop is repaired
-  to the flow's 10 ps margin like every other. T15's figure for that hop
-  was not read out. In shift mode flat hold read +1.5 ps at FF and +1.1 ps
-  at TT as the worst endpoint, and at SS failed only on the sum_out hop
-  above, so the DEC_EN hop has at least those margins at FF and TT.
+  to the flow's 10 ps margin like every other. In T21 its scan hop (from
+  `bridge_core.core_rdata[8]` to the register's scan input) has +18.6 ps
+  of hold at FF, +28.4 ps at TT and +47.3 ps at SS in both modes, read
+  from the block sign-off's timing tables (`timing/<mode>/<corner>/sta.tsv`
+  of its output folder).
 - At SS the controller captures the inner tiles' sum_out about 121 ps after
   their launch, since the trees are balanced at FF; 135 hold buffers of
   release 1.0's hold ECO carry these paths, and the flat hold slack there
@@ -318,20 +309,21 @@ Open items of release 1.1:
   at SS failed on lanes 7 and 8's sum_out to the controller (-2.0 and
   -0.4 ps), where the block's hold ECO had read +1.3 ps on the tile's
   views. With the ECO's 5 ps on those hops, T19's flat hold read +2.2 ps
-  at SS, +4.5 ps at TT and +3.7 ps at FF there; T19's controller tree,
-  though, had the seventh delay buffer that the tree stage no longer adds.
+  at SS there, and T21's flat hold passes every hop, the worst endpoint
+  of the block at +2.4 ps at SS.
 - Flat hold from the scan inputs to the controller is timed from the
   registers' mean clock arrival over every register of the tiles as well,
   while the hold ECO times the block on the tiles' views; on T19 the two
   differed by about 14 ps on `scan_in[9]` (ECO over +5 ps, flat -8.8 ps at
-  SS). The ECO keeps no margin of its own for these paths.
+  SS). The ECO keeps no margin of its own for these paths. On T21, with
+  the tree of 39713ae, flat hold passed at every corner (+2.4 ps at SS).
 - The tile's setup margin at SS after its threshold-voltage ECO is
   +1.162 ps at sign-off (B9). Three endpoints stay under the stage's 3 ps
   aim with every cell on their worst path already SLVT; more would need
   resizing on the routed tile, which the stage does not do.
 - The SRAM clock gates' ICGx5 was chosen from the kit's slow Liberty table;
-  on T19 the worst gate output reads 91.1 ps at SS against the 100 ps
-  limit.
+  on T21 the worst gate output reads 91.0 ps at SS against the 100 ps
+  limit (T19: 91.1 ps).
 - The block's hold ECO routes its new cells in windows, and a round that
   leaves markers sends their nets and the nets that block them to the next
   one. A net that it takes up again as a whole can meet a shape that no
@@ -340,11 +332,21 @@ Open items of release 1.1:
   rounds, and the ECO stopped. Such a net now gets its routed wire back and
   the nets near it are routed around it (b57acda), which has run only by
   hand, on T20's stopped ECO; a net given its wire back can still leave the
-  marker that first sent it to the router to the nets around it.
+  marker that first sent it to the router to the nets around it. In T21
+  no net was taken up again as a whole and the rule did not come into
+  play.
 - The static IR drop at the rows just above the SRAMs was the block's worst
   (T15 1.87 %, T19 2.62 % and 3.18 %) because the SRAMs' grid halo cut their
-  via stacks to the straps; the fix in the head (c386a9c) has been run only
-  to the grid stage, so its IR figure is not known.
+  via stacks to the straps. With the halo of c386a9c, T21 reads 0.52 % on
+  VDD and 0.63 % on VSS, the worst VSS point still at a register leaf
+  buffer above the history RAM. The analysis is static, and the SRAMs'
+  power rests on their typical model.
+- Release 1.2's power goals are not met: the tile draws 7.4767 mW against
+  7.35 mW and the block 144.67 mW against 141.2 mW (T21). The controller
+  draws 12.64 mW against the 10.7 mW of the plan's split, and the tile's
+  combinational logic switches with the data in every cycle. The measures
+  tried are in `runs/moosomin_svr/power_trials_r12.rst`; both goals stand
+  in `signoff/pending`, so neither level's release run can pass.
 - The resizer replaces the extracted parasitics of a net that it only tries
   with its own estimate, so its slack can drift from the extraction within
   one session (+15.7 against -0.006 ps on one SRAM pin in T14). The hold
@@ -402,7 +404,8 @@ formal all fault`) and the loop-latency bench. It takes several hours and
 runs outside CI: 3 h 31 min for B6 and T10 on this machine's 15 cores. The
 run of release 1.1 took 3 h 1 min for both levels' stages up to the
 block's GDS, and then 1 h 56 min for the ECO and every check and sign-off
-run.
+run. Release 1.2's run from a clean checkout (B10, T21) took 3 h 31 min,
+and its release runs another 29 min (tile) and 53 min (block).
 
 The hand-off views are built from the final databases with `make views`
 and read back with `make views-check` (both part of `make signoff`), into
