@@ -318,7 +318,7 @@ Open items of release 1.1:
   SS). The ECO keeps no margin of its own for these paths. On T21, with
   the tree of 39713ae, flat hold passed at every corner (+2.4 ps at SS).
 - The tile's setup margin at SS after its threshold-voltage ECO is
-  +1.162 ps at sign-off (B9). Three endpoints stay under the stage's 3 ps
+  +1.162 ps at sign-off (B9, and B10 built again). Three endpoints stay under the stage's 3 ps
   aim with every cell on their worst path already SLVT; more would need
   resizing on the routed tile, which the stage does not do.
 - The SRAM clock gates' ICGx5 was chosen from the kit's slow Liberty table;
