@@ -33,14 +33,16 @@ source flow/lane/constraints.tcl
 read_spef $spef_file
 
 # Setup margin at SS in ps, and the floor for hold: the worst hold of the
-# routed tile at either corner, or 2 ps if that is larger.
+# routed tile at either corner, or 2 ps if that is larger. A set of swaps
+# thus never spends hold that the routed tile has, which the hold margins of
+# the tile's tree and global route keep for the block's hops.
 set setup_margin 3.0
 proc worst_hold {} {
   return [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}]
 }
 set setup_start [sta::worst_slack -max -corner ss]
 set hold_start  [worst_hold]
-set hold_floor  [expr {min($hold_start, 2.0)}]
+set hold_floor  [expr {max($hold_start, 2.0)}]
 puts [format "vt eco: start setup %+.1f ps at SS, hold %+.1f ps, hold floor %+.1f ps" \
         $setup_start $hold_start $hold_floor]
 
