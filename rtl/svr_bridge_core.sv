@@ -70,8 +70,9 @@ module svr_bridge_core (
     acknowledge <= request_seen & (acknowledge | done);
   end
 
+  // Only a read loads the read data, so a write leaves the last read's.
   always_ff @(posedge clk) begin
-    if (done) begin
+    if (done && !access_we) begin
       if (!memory_read) begin
         core_rdata <= register_data;
       end else if (is_history) begin

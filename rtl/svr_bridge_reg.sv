@@ -33,6 +33,7 @@ module svr_bridge_reg (
   logic status_access;
   logic core_access;
   logic core_done;
+  logic read_done;
   logic access_clk;
   logic rdata_clk;
 
@@ -56,6 +57,9 @@ module svr_bridge_reg (
   assign status_access = reg_req && !reg_ack && !request && (reg_addr == BRIDGE_STATUS);
   assign core_access   = reg_req && !reg_ack && !request && !releasing && (reg_addr != BRIDGE_STATUS);
   assign core_done     = request && acknowledge_seen;
+
+  // Only a read loads reg_rdata: a write leaves the last read's data.
+  assign read_done = (status_access && !reg_we) || (core_done && !access_we);
 
   // Four-phase handshake
   always_ff @(posedge clk) begin
@@ -95,17 +99,18 @@ module svr_bridge_reg (
     access_wdata <= reg_wdata;
   end
 
-  // Read data, held with reg_ack
+  // Read data, held until the next read. The register reset loads the core
+  // side's last read data.
   svr_clock_gate rdata_gate (
       .clk         (clk),
-      .enable      (status_access | core_done),
+      .enable      (read_done),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (status_access) begin
+    if (status_access && !reset) begin
       reg_rdata <= {31'd0, !core_running};
     end else begin
       reg_rdata <= core_rdata;

@@ -12,6 +12,7 @@ module svr_capture #(
     // Settings and start
     input  logic        capture_start,
     input  logic        start_sync_mark,
+    input  logic [3:0]  start_lane,
     input  logic [3:0]  capture_lane,
     output logic        busy,
     output logic        done,
@@ -45,12 +46,33 @@ module svr_capture #(
   logic lane_east;
   logic running;
 
-  // The selector drops in the edge that ends the capture.
+  // The selector drops in the edge that ends the capture. A capture runs
+  // only for a lane that the block has.
   assign lane_east   = capture_lane >= EAST_HALF;
   assign select_west = running && !lane_east;
-  assign select_east = running && lane_east && ({1'b0, capture_lane} < LANE_END);
+  assign select_east = running && lane_east;
   assign hop_west    = WEST_LAST - capture_lane;
   assign hop_east    = capture_lane - EAST_HALF;
+
+  // ==========================================================================
+  // Start and settling
+  // ==========================================================================
+
+  // A START that names a lane the block lacks starts nothing. A START sets
+  // the settling count to the new selector's round trip: C5 loads the
+  // selector at edge U+1, the tile h hops out holds it from edge U+2+h and
+  // loads its first word under it at edge U+3+h, which reaches C0 at edge
+  // U+4+2h. Until then C0 may hold words of the previously selected tile,
+  // or words that stood in the chain over a core reset, so the engine takes
+  // nothing before edge U+5+2h.
+  logic       start;
+  logic       start_east;
+  logic [3:0] start_hop;
+  logic [4:0] settle;
+
+  assign start      = capture_start && ({1'b0, start_lane} < LANE_END);
+  assign start_east = start_lane >= EAST_HALF;
+  assign start_hop  = start_east ? start_lane - EAST_HALF : WEST_LAST - start_lane;
 
   // ==========================================================================
   // Word counter
@@ -66,8 +88,18 @@ module svr_capture #(
   assign word  = field[31:0];
 
   // With SYNC_MARK, the first word taken is the first marked one.
-  assign take    = busy && field[32] && (armed || field[33]);
+  assign take    = busy && (settle == '0) && field[32] && (armed || field[33]);
   assign running = busy && !(take && (&count));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle <= '0;
+    end else if (start) begin
+      settle <= {start_hop, 1'b0} + 5'd4;
+    end else if (settle != '0) begin
+      settle <= settle - 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -75,7 +107,7 @@ module svr_capture #(
       done  <= 1'b0;
       armed <= 1'b0;
       count <= '0;
-    end else if (capture_start) begin
+    end else if (start) begin
       busy  <= 1'b1;
       done  <= 1'b0;
       armed <= !start_sync_mark;

@@ -13,7 +13,7 @@ source flow/top/settings.tcl
 read_constraints [list $::env(TOP_SDC)]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 
 # Timing setup
 # The asynchronous resets are bounded by set_max_delay and carry no input
