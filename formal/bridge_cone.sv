@@ -116,6 +116,7 @@ module bridge_cone (
       .scan_en         (scan_en),
       .capture_start   (capture_start),
       .start_sync_mark (access_wdata[4]),
+      .start_lane      (access_wdata[3:0]),
       .capture_lane    (capture_lane),
       .busy            (capture_busy),
       .done            (capture_done),

@@ -7,7 +7,6 @@ import math
 LANES = 16
 HALF = LANES // 2
 
-ID_VALUE = 0x5356_0000 | LANES
 CONTROL_RESET = 0x7
 CONTROL_DECISION = 0x8
 GAINS_RESET = 0x3367
@@ -33,6 +32,10 @@ FRAME_CYCLES = 64
 HOLD_OFF_CYCLES = 64
 HISTORY_PERIOD = 1024
 CAPTURE_WORDS = 1024
+
+# A START waits 2h + 4 edges for the selector to reach the lane's tile, h hops
+# out, and for its first word to come back to C0.
+CAPTURE_SETTLE_EXTRA = 4
 
 IDENTITY_STATE = (1 << 22, 0, 0, 0, 1 << 22, 0, 0, 0, 1 << 22)
 IDENTITY_BUS = (1024, 0, 0, 0, 1024, 0, 0, 0, 1024)
@@ -176,12 +179,20 @@ def reciprocal_update(pm, qm):
 # Lane geometry
 # ----------------------------------------------------------------------------
 
-def lane_of_hop(half, hop):
-    return HALF - 1 - hop if half == 0 else HALF + hop
+def lane_of_hop(half, hop, lanes=LANES):
+    return lanes // 2 - 1 - hop if half == 0 else lanes // 2 + hop
 
 
-# Lanes of each half by hop count, innermost tile first.
-LANES_BY_HOP = [[lane_of_hop(half, h) for h in range(HALF)] for half in range(2)]
+def hop_of_lane(lane, lanes=LANES):
+    return lanes // 2 - 1 - lane if lane < lanes // 2 else lane - lanes // 2
+
+
+def lanes_by_hop(lanes):
+    """Lanes of each half by hop count, innermost tile first."""
+    return [[lane_of_hop(half, h, lanes) for h in range(lanes // 2)] for half in range(2)]
+
+
+LANES_BY_HOP = lanes_by_hop(LANES)
 
 
 # ----------------------------------------------------------------------------
@@ -235,7 +246,10 @@ class RegisterFile:
 class SvrModel:
     """State after each clk_core edge. step() applies one cycle's inputs and clocks one edge."""
 
-    def __init__(self):
+    def __init__(self, lanes=LANES):
+        self.lanes = lanes
+        self.half = lanes // 2
+        self.lanes_by_hop = lanes_by_hop(lanes)
         self.cycle = 0
         self.sync_first = 0
         self.sync_second = 0
@@ -277,6 +291,7 @@ class SvrModel:
         self.capture_done = 0
         self.capture_count = 0
         self.capture_synced = 0
+        self.capture_settle = 0
         self.registers.reset()
         self.bus = [self._reset_bus(half) for half in range(2)]
 
@@ -285,21 +300,21 @@ class SvrModel:
                 self.registers.quadrant >> (2 * half) & 3, 0, 0)
 
     def _reset_tiles(self):
-        self.theta = [0] * LANES
+        self.theta = [0] * self.lanes
 
     def _clear_data(self):
         zero_bus = self._reset_bus(0)
-        self.stage0 = [(0, 0, 0, 0, 0)] * LANES
-        self.stage1 = [(0, 0, 0, 0, 0, 0, 0)] * LANES
-        self.coef = [zero_bus] * LANES
-        self.stage2 = [(0, 0, 0, 0, 0)] * LANES
-        self.stage3 = [(0, 0, 0, 0, 0)] * LANES
-        self.stage4 = [(0, 0, 0, (0, 0, 0, 0, 0, 0))] * LANES
-        self.stage5 = [(0, 0, 0)] * LANES
-        self.sum_out = [(0, 0, 0, 0, 0, 0, 0, 0, 0)] * LANES
-        self.stage6 = [(0, 0, 0, 0)] * LANES
-        self.stage7 = [(0, 0, 0, 1, 1, 0, 0)] * LANES
-        self.stage8 = [(0, 0)] * LANES
+        self.stage0 = [(0, 0, 0, 0, 0)] * self.lanes
+        self.stage1 = [(0, 0, 0, 0, 0, 0, 0)] * self.lanes
+        self.coef = [zero_bus] * self.lanes
+        self.stage2 = [(0, 0, 0, 0, 0)] * self.lanes
+        self.stage3 = [(0, 0, 0, 0, 0)] * self.lanes
+        self.stage4 = [(0, 0, 0, (0, 0, 0, 0, 0, 0))] * self.lanes
+        self.stage5 = [(0, 0, 0)] * self.lanes
+        self.sum_out = [(0, 0, 0, 0, 0, 0, 0, 0, 0)] * self.lanes
+        self.stage6 = [(0, 0, 0, 0)] * self.lanes
+        self.stage7 = [(0, 0, 0, 1, 1, 0, 0)] * self.lanes
+        self.stage8 = [(0, 0)] * self.lanes
         self.inputs_sum = [(0, 0, 0, 0, 0, 0, 0, 0, 0)] * 2
 
     # ------------------------------------------------------------------------
@@ -329,7 +344,7 @@ class SvrModel:
     def read_register(self, address):
         registers = self.registers
         if address == ADDRESS_ID:
-            return ID_VALUE
+            return 0x5356_0000 | self.lanes
         if address == ADDRESS_CONTROL:
             return registers.control
         if address == ADDRESS_GAINS:
@@ -368,11 +383,13 @@ class SvrModel:
         elif address == ADDRESS_CAPTURE and not self.capture_busy:
             registers.capture_lane = data & 0xF
             registers.capture_sync = data >> 4 & 1
-            if data >> 8 & 1:
+            # A START of a lane that the block lacks starts nothing.
+            if data >> 8 & 1 and registers.capture_lane < self.lanes:
                 self.capture_busy = 1
                 self.capture_done = 0
                 self.capture_count = 0
                 self.capture_synced = 0 if registers.capture_sync else 1
+                self.capture_settle = 2 * hop_of_lane(registers.capture_lane, self.lanes) + CAPTURE_SETTLE_EXTRA
 
     # ------------------------------------------------------------------------
     # One clk_core edge
@@ -420,23 +437,24 @@ class SvrModel:
         word_mark = self.broadcast_mark
         keep = 0 if tile_reset else 1
         cos_table, sin_table = COS_TABLE, SIN_TABLE
+        lanes, half_lanes, by_hop = self.lanes, self.half, self.lanes_by_hop
 
-        next0 = [None] * LANES
-        next1 = [None] * LANES
-        next_coef = [None] * LANES
-        next2 = [None] * LANES
-        next3 = [None] * LANES
-        next4 = [None] * LANES
-        next5 = [None] * LANES
-        next_sum = [None] * LANES
-        next6 = [None] * LANES
-        next7 = [None] * LANES
-        next8 = [None] * LANES
-        next_theta = [0] * LANES
+        next0 = [None] * lanes
+        next1 = [None] * lanes
+        next_coef = [None] * lanes
+        next2 = [None] * lanes
+        next3 = [None] * lanes
+        next4 = [None] * lanes
+        next5 = [None] * lanes
+        next_sum = [None] * lanes
+        next6 = [None] * lanes
+        next7 = [None] * lanes
+        next8 = [None] * lanes
+        next_theta = [0] * lanes
 
         for half in range(2):
-            order = LANES_BY_HOP[half]
-            for hop in range(HALF):
+            order = by_hop[half]
+            for hop in range(half_lanes):
                 lane = order[hop]
                 bus = coef[lane]
                 (m, r, pm, qm, gain, phase_enable, quadrant, select_hop, select) = bus
@@ -495,7 +513,7 @@ class SvrModel:
                 field_i = -512 if field_i < -512 else 511 if field_i > 511 else field_i
                 field_q = -512 if field_q < -512 else 511 if field_q > 511 else field_q
                 next5[lane] = (field_i, field_q, valid4 & keep)
-                if hop == HALF - 1:
+                if hop == half_lanes - 1:
                     incoming = (0, 0, 0, 0, 0, 0, 0, 0, 0)
                 else:
                     incoming = sum_out[order[hop + 1]]
@@ -550,7 +568,7 @@ class SvrModel:
                 if inner_lane is not None and stage8[inner_lane][1]:
                     reference = stage8[inner_lane][0]
                     terms.append(reference)
-                if hop < HALF - 1 and stage8[order[hop + 1]][1]:
+                if hop < half_lanes - 1 and stage8[order[hop + 1]][1]:
                     terms.append(stage8[order[hop + 1]][0])
                 total = 0
                 for phase in terms:
@@ -576,8 +594,14 @@ class SvrModel:
         writes = self.pending_writes.pop(self.cycle, ())
 
         if core_reset:
+            # The engine still takes a word at the first edge of R, and writes
+            # it only if it completes a pair.
+            if self.capture_busy and not self.capture_settle and self.capture_count % 2:
+                word, valid, _ = self.inputs_sum[0 if registers.capture_lane < self.half else 1][6:]
+                if valid:
+                    self.capture_ram[self.capture_count] = word
             self._reset_core()
-            self.inputs_sum = [self.sum_out[LANES_BY_HOP[half][0]] for half in range(2)]
+            self.inputs_sum = [self.sum_out[self.lanes_by_hop[half][0]] for half in range(2)]
             return
 
         pm, qm = broadcast_means(self.power_mean, self.zero_mean)
@@ -596,8 +620,8 @@ class SvrModel:
             halves = (0, 0, 0, 0, 0, 0)
         else:
             halves = tuple(west[i] + east[i] for i in range(6))
-        capture_input = self.inputs_sum[0 if registers.capture_lane < HALF else 1]
-        self.inputs_sum = [self.sum_out[LANES_BY_HOP[half][0]] for half in range(2)]
+        capture_input = self.inputs_sum[0 if registers.capture_lane < self.half else 1]
+        self.inputs_sum = [self.sum_out[self.lanes_by_hop[half][0]] for half in range(2)]
 
         # C4 flip decision and steering enable
         steer_enable = registers.track_enable and since_reset == SETTLE_CYCLES and self.hold_off == 0
@@ -665,8 +689,10 @@ class SvrModel:
             self.history_ram[entry & 255] = packed
             self.history_pointer = (entry + 1) & 0xFFFF
 
-        # capture engine on C0's capture field
-        if self.capture_busy:
+        # capture engine on C0's capture field, once the new selector's words arrive
+        if self.capture_busy and self.capture_settle:
+            self.capture_settle -= 1
+        elif self.capture_busy:
             word, valid, mark = capture_input[6:]
             if valid and (self.capture_synced or mark):
                 self.capture_synced = 1
@@ -679,8 +705,8 @@ class SvrModel:
         # C5 coefficient output register
         next_m = tuple(sat(round_shift(value, 12), 12) for value in state)
         lane = registers.capture_lane
-        select = (self.capture_busy if lane < HALF else 0, self.capture_busy if lane >= HALF else 0)
-        hop = (HALF - 1 - lane) & 15 if lane < HALF else lane - HALF
+        select = (self.capture_busy if lane < self.half else 0, self.capture_busy if lane >= self.half else 0)
+        hop = hop_of_lane(lane, self.lanes) & 15
         next_bus = [(next_m, self.reciprocal, pm, qm, registers.phase_gain, registers.phase_enable,
                      registers.quadrant >> (2 * half) & 3, hop if select[half] else 0, select[half])
                     for half in range(2)]

@@ -23,6 +23,12 @@ top      = "svr_read_reset_tb"
 files    = ["tb/svr_tb_pkg.sv", "tb/svr_read_reset_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Read data held through writes and register resets, and capture starts after a capture ends or in a core reset
+[[extra_bench]]
+top      = "svr_rdata_capture_tb"
+files    = ["tb/svr_tb_pkg.sv", "tb/svr_rdata_capture_tb.sv"]
+plusargs = ["+test=rdata", "+test=capture_end", "+test=capture_reset"]
+
 # Model comparison over the DEC_EN write windows of the cases, by a wrapper
 # around the testbench, since the design check rejects a bind in the bench.
 # Here the two cases that hold both kinds of window; make -C tests/ctrl

@@ -74,6 +74,7 @@ module engines_tb;
       .scan_en         (1'b0),
       .capture_start   (capture_start),
       .start_sync_mark (1'b0),
+      .start_lane      (4'd10),
       .capture_lane    (4'd10),
       .busy            (busy),
       .done            (done),
@@ -122,7 +123,11 @@ module engines_tb;
     expect_true("history pointer after twelve entries", pointer == 8'd12);
   endtask
 
-  // Reads of the capture RAMs while the engine fills them
+  // Reads of the capture RAMs while the engine fills them. Lane 10 is two
+  // hops out, so the engine takes nothing for 2*2+4 edges after the start,
+  // and the words offered in that time must not be stored.
+  localparam int SETTLE_EDGES = 8;
+
   task automatic test_capture();
     logic [31:0] image [1024];
     int          wait_cycles;
@@ -146,8 +151,12 @@ module engines_tb;
     reads = 0;
     waits = 0;
     fork
-      // One valid word a cycle, in order
+      // One valid word a cycle, in order, after words that the engine must skip
       begin
+        for (int edge_index = 0; edge_index < SETTLE_EDGES; edge_index++) begin
+          field_east = {1'b0, 1'b1, 32'h5E77_0000 | 32'(edge_index)};
+          @(negedge clk);
+        end
         while (word < 1024) begin
           field_east = {1'b0, 1'b1, image[word]};
           @(negedge clk);
