@@ -401,7 +401,16 @@ must be taken from the netlist.
 
 The tester changes ``scan_en`` and ``test_mode`` only with both clocks at
 the shift rate and at least 10 ns before the next active edge, and holds
-both resets still during capture (Design Specification, section 7.3).
+both resets still during capture (Design Specification, section 7.3). The
+block's flow and its flat timing check (``make check-flat``, functional
+mode) therefore time every path from these two ports with 10 ns for setup, a
+bound that takes precedence over the one-cycle bound between the clocks, and
+with hold at the launching edge. These paths reach the tiles' scan enables,
+the scan flops and clock-gate test enables of both clocks, and the registers
+that both resets reach through the synchronizers' bypass. The flow drops
+hold into the ``clk_reg`` logic together with the rest of the crossing, so
+only the flat timing check times it. Both sign-off modes hold the two ports
+constant, so the sign-off command does not time these paths.
 
 The scan shift simulation of T10's netlist shifted 96 bits through each of
 the 11 chains and passed. Capture was not simulated, and only functional

@@ -357,6 +357,65 @@ if {$level eq "top"} {
 }
 
 # ----------------------------------------------------------------------------
+# Test ports over a shift period
+# ----------------------------------------------------------------------------
+
+# Functional mode holds scan_en and test_mode low, so their own paths are
+# timed in a pass of their own after the items above. The tester changes
+# them at least one shift period before the next active edge, so they get
+# 10 ns for setup and keep hold at the launching edge. The hold false path
+# from clk_core to clk_reg would also drop hold at the clk_reg registers
+# that the ports reach, so it is lifted for this pass. Every setting is put
+# back afterwards for the boundary figures.
+if {$level eq "top" && $mode eq "func"} {
+  set test_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_ports
+  set_max_delay 10000 -from $test_ports
+  unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+  # Worst slack at each endpoint, and the endpoints of each port
+  set reached [dict create max {} min {}]
+  set port_ends {}
+  foreach port {scan_en test_mode} {
+    set count 0
+    foreach side {max min} {
+      set ends [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1000000 \
+        -endpoint_path_count 1]
+      if {$side eq "max"} { set count [llength $ends] }
+      foreach end $ends {
+        set name [get_full_name [$end pin]]
+        set slack [$end slack]
+        if {![dict exists $reached $side $name] || $slack < [dict get $reached $side $name]} {
+          dict set reached $side $name $slack
+        }
+      }
+    }
+    lappend port_ends "$port $count"
+  }
+
+  set setup_ends [dict size [dict get $reached max]]
+  set hold_ends  [dict size [dict get $reached min]]
+  set setup_wns  [expr {$setup_ends ? [tcl::mathfunc::min {*}[dict values [dict get $reached max]]] : 0}]
+  set hold_wns   [expr {$hold_ends ? [tcl::mathfunc::min {*}[dict values [dict get $reached min]]] : 0}]
+  set ok [expr {$setup_ends > 0 && $hold_ends == $setup_ends && $setup_wns >= 0 && $hold_wns >= 0}]
+  foreach item $port_ends {
+    if {[lindex $item 1] == 0} { set ok 0 }
+  }
+  set detail "setup WNS [ps $setup_wns] ps within 10 ns, hold WNS [ps $hold_wns] ps"
+  append detail ", $setup_ends setup and $hold_ends hold endpoints ([join $port_ends {, }])"
+  verdict "test ports $corner $mode" $ok $detail
+
+  foreach {check side} {setup max hold min} {
+    report_checks -from $test_ports -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $reports/test_ports_${check}.txt
+  }
+
+  set_case_analysis 0 $test_ports
+  unset_path_exceptions -setup -from $test_ports
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+}
+
+# ----------------------------------------------------------------------------
 # Boundary figures for the Liberty comparison
 # ----------------------------------------------------------------------------
 
