@@ -72,11 +72,13 @@ with the core side's last read data. Every
 address is acknowledged. An address that the map does not list reads 0 and
 ignores writes.
 
-A transfer to a core address takes at most 12 clk_reg cycles when the core
+Every address except BRIDGE_STATUS, listed or not, is a core address. A
+transfer to a core address takes at most 12 clk_reg cycles when the core
 runs and is out of reset. A transfer to BRIDGE_STATUS is served in the
-clk_reg domain and is acknowledged in the cycle after the request. While
-the core is in reset, a transfer to a core address waits. It completes
-after the reset, and a write then takes effect.
+clk_reg domain and is acknowledged in the cycle after the request. After a
+register reset BRIDGE_STATUS reads 1 until the fifth clk_reg edge after
+rst_reg_n rises. While the core is in reset, a transfer to a core address
+waits. It completes after the reset, and a write then takes effect.
 
 3.2 Register map
 ----------------
@@ -89,10 +91,11 @@ Address          Name             Type  Reset        Fields
 0x0000           ID               RO    0x5356_0010  [31:16] 0x5356, [7:0] LANES
 0x0001           CONTROL          RW    0x0000_0007  [0] TRACK_EN, [1] PHASE_EN, [2] HISTORY_EN, [3] DEC_EN
 0x0002           GAINS            RW    0x0000_3367  [3:0] tracker gain k, [6:4] averaging β, [10:8] phase gain g,
-                                                     [13:12] flip shift f
+                                                     [13:12] flip shift f (2 or 3)
 0x0003           QUADRANT         RW    0x0000_0000  [1:0] west half offset, [3:2] east half offset
-0x0004           CAPTURE          RW    0x0000_0000  [3:0] LANE, [4] SYNC_MARK, [8] START (write only),
-                                                     [16] BUSY (read only), [17] DONE (read only)
+0x0004           CAPTURE          RW    0x0000_0000  [3:0] LANE (0 to LANES − 1), [4] SYNC_MARK,
+                                                     [8] START (write only), [16] BUSY (read only),
+                                                     [17] DONE (read only)
 0x0005           STATUS           RO    0x0000_0000  [0] SETTLED, [15:8] FLIP_COUNT, [23:16] history pointer
 0x0010-0x0018    COEF_11..33      RO    identity     0x0010 + 3·(i−1) + (c−1): m_ic, 12 bits sign-extended
 0x0019           RECIPROCAL       RO    0x0000_0100  [11:0] r
@@ -124,6 +127,12 @@ register read of a RAM while the engine writes it          the read waits for th
 history read of the entry being written in that cycle      returns the new entry, since the read follows the write
 capture read during a capture                              returns the RAM contents, old or new, by word position
 write to CAPTURE while BUSY                                ignored, the running capture goes on unchanged
+START soon after a capture ends, or after a core reset     with the START at edge U, the engine takes no word before
+                                                           edge U + 5 + 2h for the new lane's hop count h, so every
+                                                           word stored is the new lane's, from the word driven in
+                                                           cycle U + h on
+START with a LANE of LANES or more                         starts nothing, and sets LANE and SYNC_MARK as a write
+                                                           without START does
 write to GAINS, QUADRANT or CONTROL bits 2:0               takes effect on the bus from the next cycle, while the
                                                            tracker and tiles run, and reaches lane k's tile later by
                                                            its hop count
@@ -222,7 +231,8 @@ Bits       Name       Content
 
 The controller drives the western half's bus with hop = LANES/2 − 1 − LANE
 and the eastern half's with hop = LANE − LANES/2, each valid only in the
-half that holds the selected lane and only while a capture runs.
+half that holds the selected lane and only while a capture runs, up to the
+edge that takes word 1023.
 
 4.3 Phase terms
 ---------------

@@ -235,6 +235,9 @@ degrees and no error drives them out. The terms at the ends of each half
 are tied off invalid, so the window is truncated there. θ is reset to 0
 and otherwise holds.
 
+At g = 3 the loops follow a residual phase that turns by one turn in 1,000
+cycles or more slowly.
+
 4.8 Share and partial sums
 --------------------------
 
@@ -367,6 +370,9 @@ A hold-off of 64 cycles follows, during which the means hold, no steering
 step is taken and no flip is decided, because the sums in flight were
 formed with the old matrix. FLIP_COUNT in STATUS counts flips.
 
+f is 2 or 3. At the antipode Dm is at most 0.4·Pm for 16QAM, so a smaller f
+never flips.
+
 The test is exact, Dm_x·2^f > Pm·2^12, and is read at the C4 edge with the
 enable of section 5.3. At the flip edge Pm_x is clamped as in section 5.2,
 Zm_x holds, and neither the steering step nor ΔO is applied, while r still
@@ -385,8 +391,10 @@ and Qm. From B it computes, in 2^−20 units,
 
 and then ΔO_ic = round((Σ_k E_ik·B_kc) / 2^9) in state units (2^−22),
 which is ΔM = ½·(I − M·Mᵀ)·M. In frame cycle 63 C4 adds ΔO to the state
-together with the steering step. Both apply in the same cycle. The
-products share one multiplier, and the schedule within the frame is free.
+together with the steering step. Both apply in the same cycle. ΔO is
+added in every frame, also while the steering step is off, except at a flip
+edge. The products share one multiplier, and the schedule within the frame
+is free.
 
 Frame cycle j is the cycle in which the count of edges since the release of
 R is j modulo 64, so frame cycle 0 is the first cycle after R releases. The
@@ -408,8 +416,9 @@ iteration for 1/√x on a normalized mantissa.
             y = usat_16(round(y·v / 2^16))
     r = usat_12(round(51811·y / 2^(15+k)))
 
-r takes its new value in frame cycle 63. The constant 51811 makes
-r = 16/(A·a), which puts the 16QAM levels at ±64 and ±192 in the field.
+r takes its new value at the edge that ends frame cycle 63. The constant
+51811 makes r = 16/(A·a), which puts the 16QAM levels at ±64 and ±192 in
+the field.
 After reset r = 256.
 
 For m[15:12] = i, the seed Y(i)/2^15 lies within 6% of 1/√m over the
@@ -502,15 +511,29 @@ first word stored is the first one with word_mark set. Word w (0 to 1023)
 goes to RAM w[9], entry w[8:1], bits 31:0 for even w and 63:32 for odd w.
 The engine writes a pair once both words are in, so it writes a RAM at most
 every second cycle. BUSY clears and DONE sets after word 1023 is written.
-The core reset stops a capture and clears BUSY and DONE.
+The core reset stops a capture and clears BUSY and DONE. A pair that the
+engine completes at the first edge of a core reset is still written.
 
-A write with START sets BUSY and clears DONE at the edge of the write, and
-C5 drives the selector from the next cycle. While BUSY is set the engine
-takes, at every edge, the capture field that C0 holds from the half with
-the selected lane. A word counts when its valid bit is set and, with
-SYNC_MARK, once a word with both valid and mark set has been seen. A write
-to CAPTURE without START sets LANE and SYNC_MARK, and a write while BUSY is
-set changes no field.
+A write with START that is not ignored also sets LANE and SYNC_MARK, and
+the capture uses them. When LANE names a lane of the block, the write sets
+BUSY and clears DONE at its edge U, and C5 drives the selector from the
+next cycle until the edge that takes word 1023, where it drops it. The
+selected tile lies h hops out from the controller, with
+h = LANES/2 − 1 − LANE in the western half and h = LANE − LANES/2 in the
+eastern half. It loads its first word under the new selector at edge
+U + 3 + h, the word driven in cycle U + h, which reaches C0 at edge
+U + 4 + 2h. Before then C0 can hold words that the previously selected tile
+loaded, or that stood in the partial sums over a core reset (section 4.10),
+so the engine takes nothing before edge U + 5 + 2h. From that edge on,
+while BUSY is set, it takes at every edge the capture field that C0 holds
+from the half with the selected lane. The first word that a capture can
+store is thus the selected lane's word driven in cycle U + h. A word counts
+when its valid bit is set and, with SYNC_MARK, once a word with both valid
+and mark set has been seen.
+
+A write to CAPTURE without START sets LANE and SYNC_MARK, and a write while
+BUSY is set changes no field. A START whose LANE is LANES or more names no
+lane of the block and starts nothing, so BUSY and DONE keep their values.
 
 6.4 SRAM arbitration
 --------------------
@@ -691,7 +714,10 @@ shift   1        1          both clocks at 100 MHz, clock gates open
 The tester changes scan_en and test_mode only with the clocks at the shift
 rate, and at least one shift period (10 ns) before the next active clock
 edge. The implementation flow relies on this rule when it times the scan
-enable over ten functional cycles.
+enable over ten functional cycles. At the block it gives scan_en and
+test_mode 10 ns for setup to every register, clock-gate enable and tile pin
+that they reach in either clock domain, and the flat timing check does the
+same, while the sign-off modes hold both ports constant.
 
 Scan is full scan with muxed scan flops. Chains never mix the two domains.
 Each tile has four chains from its outer to its inner edge. The block has 11
