@@ -8,9 +8,10 @@ derotates its lane's Stokes vector, rebuilds the field, corrects its phase, slic
 16QAM and adds its share of the tracking statistics to sums that ripple towards
 the controller, which steers the rotation with a constant-modulus law.
 
-![Routed block of release 1.2, run T21](runs/moosomin_svr/final_t21.png)
+![Routed block of release 1.2, run T22](runs/moosomin_svr/final_t22.png)
 
-Release 1.1's routed block (run T10) is pictured in
+Release 1.2's block before the controller's corrections (T21) is pictured in
+`runs/moosomin_svr/final_t21.png`, release 1.1's routed block (run T10) in
 `runs/moosomin_svr/final_t10.png`, its routed tile (B6) in
 `runs/svr_lane/b6_final.png`, release 1.2's tile (B9, built again as B10) in
 `runs/svr_lane/b9_final.png`, and release 1.1's ECO cells in the controller in `runs/moosomin_svr/eco1_e2.png`.
@@ -29,30 +30,47 @@ function, outlines, pins and limits at 10% less power (141.2 mW on the
 sustained workload against 156.9 mW), is built and checked at both levels
 but not signed off: its power goals are not met.
 
-One uninterrupted `make signoff` from a clean checkout of 6f43778, with an
-empty build folder (runs B10 and T21, 3 h 31 min on 15 cores,
-`runs/moosomin_svr/make_signoff_t21.rst`), passed every one of its ten
-steps:
+The head corrects three faults of the controller and two points of the
+flow, and its run of record is B11 and T22
+(`runs/moosomin_svr/make_signoff_t22.rst`):
 
-- tile B10 (byte for byte B9's netlist): `SIGNOFF OPEN svr_lane`, 28
-  passed, only the power goal open (7.4767 mW against 7.35; release 1.1:
-  7.738);
-- block T21: `SIGNOFF OPEN moosomin_svr`, 29 passed, open only the power
-  goal (144.67 mW against 141.2; release 1.1: 156.89) and the levels group,
+- only reads load `reg_rdata`, so a write leaves the last read's data and a
+  register reset loads it again (moosomin-svr Interface, section 3.1);
+- a capture takes no word before its selector's round trip has passed, so
+  every stored word is the selected lane's, also right after another
+  capture or a core reset (Design Specification, section 6.3);
+- a START that names a lane the block lacks starts nothing;
+- the tile's threshold-voltage ECO never spends the routed tile's hold;
+- the block's flow and the flat timing check give `scan_en` and `test_mode`
+  10 ns for setup (Design Specification, section 7.3).
+
+`make signoff` ran every step on the tile B11 and the block T22, built in
+one clone at ee4cebb and checked at ba38ef0:
+
+- tile B11 (B9's netlist again): `SIGNOFF OPEN svr_lane`, 28 passed, only
+  the power goal open (7.4767 mW against 7.35; release 1.1: 7.738);
+- block T22: `SIGNOFF OPEN moosomin_svr`, 29 passed, open only the power
+  goal (144.82 mW against 141.2; release 1.1: 156.89) and the levels group,
   which is open because the tile is OPEN;
-- `make checks`, the views with their read-backs, the gate-level reset and
-  scan runs of both final netlists, the proofs and the unit benches all
-  passed.
+- `make checks` with the new item for the test ports, the views with their
+  read-backs, the gate-level reset and scan runs of both final netlists,
+  the proofs and the unit benches all passed (`make signoff: every step
+  passed`).
 
-The release runs on the same databases fail on the power goals alone:
-the tile's with 29 passed and the goals failed
-(`runs/svr_lane/b10_release.txt`), the block's with 30 passed and the
-goals and levels failed, levels because the tile is not signed off
-(`runs/moosomin_svr/t21_release.txt`). Both power goals stand in `signoff/pending` with
-the measured figures; since only SIGNOFF PASS is signed off, release 1.2 is
-not. The measures tried for power, the ones kept and the ones left, are
+The block's stages up to detailed route ran twice side by side in one
+build folder by a slip in starting them, and the hold ECO of both failed
+on that account. The ECO and every later step then ran alone; the record
+says so.
+
+The release runs were not run on B11 and T22. On B10 and T21, the
+previous run of record, they failed on the power goals alone (tile 29
+passed, `runs/svr_lane/b10_release.txt`; block 30 passed with goals and
+levels failed, `runs/moosomin_svr/t21_release.txt`). Both power goals
+stand in `signoff/pending` with the measured figures; since only SIGNOFF
+PASS is signed off, release 1.2 is not. The measures tried for power are
 listed under "Release 1.2, not signed off" below; the figures of releases
-1.1 and 1.2 side by side are in `runs/moosomin_svr/compare_r11_r12.rst`.
+1.1 and 1.2 side by side are in `runs/moosomin_svr/compare_r11_r12.rst`
+(made from T21).
 
 Earlier runs of release 1.2 and what each left open: the first `make
 signoff` (B8, T12 to T15, `runs/moosomin_svr/make_signoff_t15.rst`) failed
@@ -62,14 +80,15 @@ T18, `runs/moosomin_svr/make_signoff_t18.rst`) on the block's hold ECO
 route; T19 and T20 (`runs/moosomin_svr/make_signoff_t20.rst`) on the block
 skew from a seventh controller delay buffer, flat hold from `scan_in[9]`,
 an ECO route short and the static IR drop above the history RAM (2.62 %
-and 3.18 %). Each has its fix in the sources that T21 was built from: the
-bus slices' gates open in the tile's reset (4451e03), ICGx5 SRAM clock
-gates (15e5341), 5 ps of ECO hold margin on the hops out of the tiles
-(d21264f), the tile's setup ECO by threshold voltage (fd193f8, e1748a3),
-the ECO route's partial rounds (23dbcd8) and its rule for a net named
-twice (b57acda), the tree's stop at the balance at FF (39713ae), and the
-SRAMs' grid halo of 0.25 um above and below (c386a9c), which took the
-block's IR drop to 0.52 % and 0.63 % in T21.
+and 3.18 %). Each has its fix in the sources: the bus slices' gates open
+in the tile's reset (4451e03), ICGx5 SRAM clock gates (15e5341), 5 ps of
+ECO hold margin on the hops out of the tiles (d21264f), the tile's setup
+ECO by threshold voltage (fd193f8, e1748a3), the ECO route's partial
+rounds (23dbcd8) and its rule for a net named twice (b57acda), the tree's
+stop at the balance at FF (39713ae), and the SRAMs' grid halo of 0.25 um
+above and below (c386a9c). T21 (`runs/moosomin_svr/make_signoff_t21.rst`),
+from a clean checkout of 6f43778 in one invocation, passed every step
+before the corrections.
 
 The head carries release 1.1's decision enable in its sources, so the main
 flow builds it and the ECO stage of release 1.1 is gone from the head (it
@@ -107,31 +126,33 @@ stopped itself and was taken out of the flow (it is kept at commit
 parasitics with its own estimate, seen in T14's hold ECO, is the likely
 cause, which was not checked.
 
-The run of record of release 1.2 is B10 and T21 (`make signoff` from a
-clean checkout of 6f43778, `runs/moosomin_svr/make_signoff_t21.rst`); the
-table gives its figures. The first run's (B8, T15) are in
-`runs/moosomin_svr/make_signoff_t15.rst`.
+The run of record of release 1.2 is B11 and T22 (`make signoff` in one
+clone, the block built at ee4cebb and checked at ba38ef0,
+`runs/moosomin_svr/make_signoff_t22.rst`); the table gives its figures.
+T21's are in `runs/moosomin_svr/make_signoff_t21.rst`, and the first
+run's (B8, T15) in `runs/moosomin_svr/make_signoff_t15.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| block power, sustained workload at TT | at most 141.2 mW (goal) | 144.67 mW, not met: tiles 119.63, SRAMs 12.0 counted and 0.40 of their own, controller 12.64; release 1.1 156.89 mW | T21 sign-off power check, `flow/power/power_classes.py` |
-| tile power | at most 7.35 mW (goal) | 7.4767 mW, not met (release 1.1: 7.738) | B10 sign-off |
-| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, only the power goal open; `--release` fails on that goal alone (29 passed, record 15 of 15) | B10 |
-| block sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: goals (power) and levels (the tile is OPEN); `--release` fails on those two alone (30 passed, record 16 of 16) | T21 |
-| outlines, pins and pin order | release 1.1's | equal, by the sign-off's rebuilt group at both levels (tile 1 of 1, block 3 of 3) | B10, T21 sign-off |
-| tile setup and hold at sign-off | met | setup +1.2 ps at SS, hold +5.0 ps at FF | B10 sign-off |
-| block setup and hold at sign-off | met | setup +28.5 ps at SS, hold +5.1 ps at FF and +5.7 ps at SS, both modes (slack 42 of 42); release 1.1: +24.0, +4.6 and +3.4 ps | T21 sign-off |
-| flat timing, hold per hop | met at SS, TT and FF | met in both modes at every corner: setup +25.1 ps at SS, hold +2.4 ps at SS, +5.1 ps at TT, +3.6 ps at FF; all 426 hop lines pass | `make checks`, T21 |
-| clock transition | at most 100 ps at every clock-tree pin | 91.0 ps at SS, at an SRAM clock gate's output | `make checks`, T21 |
-| block insertion delay and skew | at most 595 ps and 100 ps | 467.2 ps and 83.9 ps at SS (342.3 and 51.8 at TT, 272.9 and 34.9 at FF) | `make checks`, T21 |
-| top's share, spread at the tile pins | at most 345 ps, at most 20 ps | at most 234.0 ps at SS; spread 10.7 ps at SS | `make checks`, T21 |
-| tile insertion delay and skew | at most 350 ps and 80 ps | 175.1 ps and 25.6 ps at SS, in place | `make checks`, T21 |
-| SLVT share | at most 28 % | tile 25.6 %, controller 15.9 % | `make checks`, T21 |
-| tile Liberty against flat timing | within 15 ps | at most 5.3 ps (clock-to-output at SS), 3.0 ps on setup and hold arcs | `make checks`, T21 |
-| block static IR drop | at most 2.0 % | 0.52 % on VDD, 0.63 % on VSS (T19: 2.62 % and 3.18 %) | T21 sign-off |
-| four-state reset of the final netlists | no unknown control output | pass on both levels' final netlists, both resets and each alone; the planted DEC_EN fault is caught | `tests/gate`, B10, T21 |
-| scan chains | every chain traced | 910 tile flops on 4 chains, 17,197 block flops on 11 chains, DEC_EN flop 145 of chain 9 | `tests/gate`, B10, T21 |
-| routing | no marker | tile and block 0 router markers; ECO windows 0 markers after two rounds, no new marker between two objects in the whole-region check | B10, T21 |
+| block power, sustained workload at TT | at most 141.2 mW (goal) | 144.82 mW, not met: tiles 119.63, SRAMs 12.0 counted and 0.40 of their own, controller 12.79; release 1.1 156.89 mW | T22 sign-off power check, `flow/power/power_classes.py` |
+| tile power | at most 7.35 mW (goal) | 7.4767 mW, not met (release 1.1: 7.738) | B11 sign-off |
+| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, only the power goal open | B11 |
+| block sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 passed; open: goals (power) and levels (the tile is OPEN); `--release` not run on T22 | T22 |
+| outlines, pins and pin order | release 1.1's | equal, by the sign-off's rebuilt group at both levels (tile 1 of 1, block 3 of 3) | B11, T22 sign-off |
+| tile setup and hold at sign-off | met | setup +1.2 ps at SS, hold +5.0 ps at FF | B11 sign-off |
+| block setup and hold at sign-off | met | setup +21.1 ps at SS, hold +5.1 ps at FF and +10.2 ps at SS, both modes (slack 42 of 42); T21: +28.5, +5.1 and +5.7 ps | T22 sign-off |
+| flat timing, hold per hop | met at SS, TT and FF | met in both modes at every corner: setup +17.9 ps at SS, hold +6.8 ps at SS, +9.3 ps at TT, +5.1 ps at FF; all 426 hop lines pass | `make checks`, T22 |
+| test ports over a shift period | 10 ns setup, hold at the launching edge | setup +8,114.6 ps at SS, hold +22.7 ps at SS, +15.5 ps at TT, +9.7 ps at FF, 17,358 endpoints (`scan_en` 17,317, `test_mode` 41) | `make checks`, T22 |
+| clock transition | at most 100 ps at every clock-tree pin | 89.9 ps at SS, at an SRAM clock gate's output | `make checks`, T22 |
+| block insertion delay and skew | at most 595 ps and 100 ps | 456.3 ps and 70.1 ps at SS (338.3 and 48.5 at TT, 270.3 and 41.5 at FF) | `make checks`, T22 |
+| top's share, spread at the tile pins | at most 345 ps, at most 20 ps | at most 232.5 ps at SS; spread 4.1 ps at SS | `make checks`, T22 |
+| tile insertion delay and skew | at most 350 ps and 80 ps | 175.1 ps and 25.6 ps at SS, in place | `make checks`, T22 |
+| SLVT share | at most 28 % | tile 25.6 %, controller 18.6 % | `make checks`, T22 |
+| tile Liberty against flat timing | within 15 ps | at most 6.1 ps (clock-to-output at SS), 3.0 ps on setup and hold arcs | `make checks`, T22 |
+| block static IR drop | at most 2.0 % | 0.60 % on VDD, 0.80 % on VSS (T21: 0.52 % and 0.63 %) | T22 sign-off |
+| four-state reset of the final netlists | no unknown control output | pass on both levels' final netlists, both resets and each alone; the planted DEC_EN fault is caught | `tests/gate`, B11, T22 |
+| scan chains | every chain traced | 910 tile flops on 4 chains, 17,202 block flops on 11 chains, DEC_EN flop 49 of chain 9 | `tests/gate`, B11, T22 |
+| routing | no marker | tile and block 0 router markers; ECO windows 0 markers after two rounds in each of two passes, no new marker between two objects in the whole-region checks | B11, T22 |
 
 Release 1.2 is built from the sources as they stand:
 
@@ -318,7 +339,7 @@ Open items of release 1.1:
   SS). The ECO keeps no margin of its own for these paths. On T21, with
   the tree of 39713ae, flat hold passed at every corner (+2.4 ps at SS).
 - The tile's setup margin at SS after its threshold-voltage ECO is
-  +1.162 ps at sign-off (B9, and B10 built again). Three endpoints stay under the stage's 3 ps
+  +1.162 ps at sign-off (B9, and B10 and B11 built again). Three endpoints stay under the stage's 3 ps
   aim with every cell on their worst path already SLVT; more would need
   resizing on the routed tile, which the stage does not do.
 - The SRAM clock gates' ICGx5 was chosen from the kit's slow Liberty table;
@@ -333,8 +354,11 @@ Open items of release 1.1:
   the nets near it are routed around it (b57acda), which has run only by
   hand, on T20's stopped ECO; a net given its wire back can still leave the
   marker that first sent it to the router to the nets around it. In T21
-  no net was taken up again as a whole and the rule did not come into
-  play.
+  and in T22's ECO run alone it did not come into play. In T22's first
+  ECO, which two invocations ran in one folder, one found the other's
+  list of nets and gave 19 nets their wires back after round 1; the hop
+  buffers' nets then shorted to those wires beside their pins in every
+  later round (15 markers), and the ECO stopped after five rounds.
 - The static IR drop at the rows just above the SRAMs was the block's worst
   (T15 1.87 %, T19 2.62 % and 3.18 %) because the SRAMs' grid halo cut their
   via stacks to the straps. With the halo of c386a9c, T21 reads 0.52 % on
@@ -342,8 +366,8 @@ Open items of release 1.1:
   buffer above the history RAM. The analysis is static, and the SRAMs'
   power rests on their typical model.
 - Release 1.2's power goals are not met: the tile draws 7.4767 mW against
-  7.35 mW and the block 144.67 mW against 141.2 mW (T21). The controller
-  draws 12.64 mW against the 10.7 mW of the plan's split, and the tile's
+  7.35 mW and the block 144.82 mW against 141.2 mW (T22). The controller
+  draws 12.79 mW against the 10.7 mW of the plan's split, and the tile's
   combinational logic switches with the data in every cycle. The measures
   tried are in `runs/moosomin_svr/power_trials_r12.rst`; both goals stand
   in `signoff/pending`, so neither level's release run can pass.
@@ -352,6 +376,23 @@ Open items of release 1.1:
   one session (+15.7 against -0.006 ps on one SRAM pin in T14). The hold
   ECO buffers SRAM pins itself for that reason; other endpoints still rely
   on the resizer's view and the ECO's extraction after each pass.
+- A START that names a lane the block lacks can only be tried at 12 or 14
+  lanes, and the sign-off's benches run the top at 16 lanes without a
+  parameter override. That test is in the unit bench
+  `tests/ctrl/capture_lanes_tb.sv`, run by `make test` at 12, 14 and 16
+  lanes, which reads signals inside the block and is not on the sign-off's
+  bench list. Starts that cross from one half to the other meet no stale
+  word, so those pairs check only the exact first word, and they passed on
+  the RTL before the capture's correction too.
+- The block's flow bounds setup from `scan_en` and `test_mode` at 10 ns,
+  but hold from the two ports into the `clk_reg` logic is dropped there with
+  the rest of the crossing; only the flat timing check times it.
+- The sign-off's benches are to stay under 40 s together. The locked bench
+  took 31.5 s and 37.7 s in two runs on a loaded machine, and the new bench
+  of the top adds about 4.7 s, so under load the total can pass 40 s.
+- The four mutant proofs took 755 to 1,269 s each on the sources with the
+  capture's settling count (45 to 248 s before); how much of that is the
+  new logic and how much the machine's load was not measured.
 - None of the drawn mutants of release 1.1's block falls in the DEC_EN
   logic. Four mutants of it made by hand (each flag gate removed, DEC_EN
   reset to 1, bit 3 left out of the read-back) were each caught by three
@@ -405,7 +446,10 @@ runs outside CI: 3 h 31 min for B6 and T10 on this machine's 15 cores. The
 run of release 1.1 took 3 h 1 min for both levels' stages up to the
 block's GDS, and then 1 h 56 min for the ECO and every check and sign-off
 run. Release 1.2's run from a clean checkout (B10, T21) took 3 h 31 min,
-and its release runs another 29 min (tile) and 53 min (block).
+and its release runs another 29 min (tile) and 53 min (block). With the
+controller's corrections (B11, T22) the tile took 45 min and the block's
+stages to detailed route about 2 h 10 min, and the last `make signoff`
+over them, with the ECO and every check, 2 h 14 min.
 
 The hand-off views are built from the final databases with `make views`
 and read back with `make views-check` (both part of `make signoff`), into
