@@ -56,6 +56,8 @@ T19    moosomin_svr  GDS, sign-off   +7.8      0          +5.3       0         0
 T20    moosomin_svr  GDS             +28.0     0          +5.6       0         0 (window)   5,008.5      ``moosomin_svr/make_signoff_t20.rst``
 B10    svr_lane      GDS, sign-off   +1.2      0          +5.0       0         0            2,153.4      ``moosomin_svr/make_signoff_t21.rst``
 T21    moosomin_svr  GDS, sign-off   +28.5     0          +5.1       0         0 (window)   5,009.3      ``moosomin_svr/make_signoff_t21.rst``
+B11    svr_lane      GDS, sign-off   +1.2      0          +5.0       0         0            2,153.4      ``moosomin_svr/make_signoff_t22.rst``
+T22    moosomin_svr  GDS, sign-off   +21.1     0          +5.1       0         0 (window)   5,053.5      ``moosomin_svr/make_signoff_t22.rst``
 =====  ============  ==============  ========  =========  =========  ========  ===========  ===========  ==========================
 
 L10 and T2 follow the change of the tile's inner edge to its west side. L10
@@ -115,7 +117,9 @@ stage's on that database. B10 and T21 are release 1.2's third ``make signoff``,
 one uninterrupted invocation from a clean checkout of 6f43778: B10's
 netlist is byte for byte B9's, and T21 is built from the synthesis on,
 with the grid fix for the SRAM rows; both timings are from sign-off
-(``make_signoff_t21.rst``). The areas are standard-cell
+(``make_signoff_t21.rst``). B11 and T22 carry the controller's
+corrections of ee4cebb and the tile ECO's hold floor of 5143378; their
+timings are from sign-off (``make_signoff_t22.rst``). The areas are standard-cell
 areas in um², where a run's report gives them. Up to T2 the tile's die
 was 31.968 x 112.320 um and the block's 695.844 x 124.470 um. From B2 and T3
 on, the tile's die is 31.968 x 113.400 um and the block's 701.352 x 125.550 um.

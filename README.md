@@ -419,7 +419,7 @@ cores by the `TEST_*` variables of the Makefile, and the command fails if
 any part fails. It passed in 24 min 2 s in a fresh clone of c607160 (CI
 set, HOME empty) on this machine's 15 cores, which the block's hold ECO
 and the tile's sign-off shared at the time; on a265a68 it took 16 min 56 s
-beside a tile trial, and on release 1.0 13 min 22 s alone.
+beside a tile trial, and on release 1.0 13 min 22 s alone. On ba38ef0 it passed in 37 min 25 s pinned to four cores, beside the block's detailed route.
 
 The implementation stages are make targets: `make help` lists them. Each stage
 saves a database under `build/` and runs again only when the content of its
